@@ -1,0 +1,28 @@
+include = "signoff/acq.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/acq/synth/acq.v"
+def = "build/acq/6_final.def"
+gds = "build/acq/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acq_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
