@@ -13,28 +13,28 @@ Ports
 ``LANES`` is a parameter of ``acq`` (10 unless stated), and ``NODE_ADDRESS``
 (default ``8'h51``) is the ring address of the node.
 
-================  =====  ======  ===========  =================================================
-Port              Dir    Width   Clock        Function
-================  =====  ======  ===========  =================================================
-``clk``           in     1                    core clock, 130 MHz
-``rst_n``         in     1       async        core reset, active low
-``smp_clk``       in     1                    sample clock, 16.368 MHz
-``smp_rst_n``     in     1       async        sample reset, active low
-``smp_valid``     in     1       ``smp_clk``  a sample is present on ``smp_i`` and ``smp_q``
-``smp_i``         in     4       ``smp_clk``  in-phase sample, two's complement
-``smp_q``         in     4       ``smp_clk``  quadrature sample, two's complement
-``pk_valid``      out    1       ``clk``      peak report word valid
-``pk_data``       out    32      ``clk``      peak report word
-``pk_ready``      in     1       ``clk``      receiver accepts the word
-``ring_clk``      in     1                    ring clock, 25 MHz
-``ring_rst_n``    in     1       async        ring reset, active low
-``ring_in``       in     9       ``ring_clk`` ring symbol from the previous node
-``ring_out``      out    9       ``ring_clk`` ring symbol to the next node
-``scan_en``       in     1                    scan shift enable, low in functional mode
-``test_mode``     in     1                    test mode, low in functional mode
-``scan_in``       in     8                    scan chain inputs
-``scan_out``      out    8                    scan chain outputs, low until scan insertion
-================  =====  ======  ===========  =================================================
+================  =====  ======  ============  =================================================
+Port              Dir    Width   Clock         Function
+================  =====  ======  ============  =================================================
+``clk``           in     1                     core clock, 130 MHz
+``rst_n``         in     1       async         core reset, active low
+``smp_clk``       in     1                     sample clock, 16.368 MHz
+``smp_rst_n``     in     1       async         sample reset, active low
+``smp_valid``     in     1       ``smp_clk``   a sample is present on ``smp_i`` and ``smp_q``
+``smp_i``         in     4       ``smp_clk``   in-phase sample, two's complement
+``smp_q``         in     4       ``smp_clk``   quadrature sample, two's complement
+``pk_valid``      out    1       ``clk``       peak report word valid
+``pk_data``       out    32      ``clk``       peak report word
+``pk_ready``      in     1       ``clk``       receiver accepts the word
+``ring_clk``      in     1                     ring clock, 25 MHz
+``ring_rst_n``    in     1       async         ring reset, active low
+``ring_in``       in     9       ``ring_clk``  ring symbol from the previous node
+``ring_out``      out    9       ``ring_clk``  ring symbol to the next node
+``scan_en``       in     1                     scan shift enable, low in functional mode
+``test_mode``     in     1                     test mode, low in functional mode
+``scan_in``       in     8                     scan chain inputs
+``scan_out``      out    8                     scan chain outputs, low until scan insertion
+================  =====  ======  ============  =================================================
 
 All inputs are sampled and all outputs change on the rising edge of their
 clock. The three clocks are asynchronous to each other. In functional mode
@@ -48,7 +48,7 @@ loads the spreading code into the code RAM, writes the mode, the coherent
 interval, the number of dumps, and for each lane a carrier frequency and a
 start code phase, and writes START. The block then integrates the next
 ``COH_M1 + 1`` times ``NC_M1 + 1`` sample blocks, sends one report on the peak
-link, and keeps the same results readable on the ring until the next START.
+link, and keeps the same results readable on the ring until the next search ends.
 
 Samples
 -------
@@ -152,32 +152,32 @@ Registers
 
 All registers are 16 bits. Fields not named read 0.
 
-=========  ===============  ====  ===========================================================
-REG        Name             Kind  Content
-=========  ===============  ====  ===========================================================
-0x00       ``ID``           R     ``{8'hAC, 8'(LANES)}``
-0x01       ``CONTROL``      W     bit 0 START, bit 1 ABORT; reads 0
-0x02       ``STATUS``       R/C   see below
-0x03       ``MODE``         RW    bits 1:0: 0 GPS L1 C/A, 1 BeiDou B1I, 2 Galileo E1; 3 acts as 0
-0x04       ``COH_M1``       RW    bits 7:0: blocks per coherent interval, minus one
-0x05       ``NC_M1``        RW    bits 7:0: coherent dumps per search, minus one
-0x08       ``CODE_ADDR``    RW    bits 7:0: word address of the next code write
-0x09       ``CODE_DATA``    RW    write: writes the code word; read: the last value written here
-0x0A       ``CODE_WORDS``   R     bits 8:0: code words loaded in order since the last core reset
-0x10+4l    ``FREQ_HI``      RW    lane l carrier frequency word, bits 31:16
-0x11+4l    ``FREQ_LO``      RW    lane l carrier frequency word, bits 15:0
-0x12+4l    ``PHASE``        RW    bits 13:0: lane l start code phase P in samples
-0x40       ``RES_STATUS``   R     bits 2:0 ``OUTCOME``, bit 3 ``SAT`` (0 unless ``OUTCOME`` is ``DONE``)
-0x41       ``RES_FIRST_HI`` R     bits 7:0: first block number, bits 23:16
-0x42       ``RES_FIRST_LO`` R     first block number, bits 15:0
-0x43       ``RES_BLOCKS``   R     blocks integrated, minus one
-0x44+3i    ``RES_PEAK_HI``  R     peak i noncoherent sum, bits 23:16 (in bits 7:0)
-0x45+3i    ``RES_PEAK_LO``  R     peak i noncoherent sum, bits 15:0
-0x46+3i    ``RES_PEAK_ID``  R     bits 12:9 lane, bits 8:0 hypothesis of peak i
-0x5C       ``RES_NOISE_2``  R     noise sum bits 39:32 (in bits 7:0)
-0x5D       ``RES_NOISE_1``  R     noise sum bits 31:16
-0x5E       ``RES_NOISE_0``  R     noise sum bits 15:0
-=========  ===============  ====  ===========================================================
+=======  ================  ====  ===============================================================
+REG      Name              Kind  Content
+=======  ================  ====  ===============================================================
+0x00     ``ID``            R     ``{8'hAC, 8'(LANES)}``
+0x01     ``CONTROL``       W     bit 0 START, bit 1 ABORT; reads 0
+0x02     ``STATUS``        R/C   see below
+0x03     ``MODE``          RW    bits 1:0: 0 GPS L1 C/A, 1 BeiDou B1I, 2 Galileo E1; 3 acts as 0
+0x04     ``COH_M1``        RW    bits 7:0: blocks per coherent interval, minus one
+0x05     ``NC_M1``         RW    bits 7:0: coherent dumps per search, minus one
+0x08     ``CODE_ADDR``     RW    bits 7:0: word address of the next code write
+0x09     ``CODE_DATA``     RW    write: writes the code word; read: the last value written here
+0x0A     ``CODE_WORDS``    R     bits 8:0: code words loaded in order since the last core reset
+0x10+4l  ``FREQ_HI``       RW    lane l carrier frequency word, bits 31:16
+0x11+4l  ``FREQ_LO``       RW    lane l carrier frequency word, bits 15:0
+0x12+4l  ``PHASE``         RW    bits 13:0: lane l start code phase P in samples
+0x40     ``RES_STATUS``    R     bits 2:0 ``OUTCOME``, bit 3 ``SAT`` (0 unless ``OUTCOME`` is ``DONE``)
+0x41     ``RES_FIRST_HI``  R     bits 7:0: first block number, bits 23:16
+0x42     ``RES_FIRST_LO``  R     first block number, bits 15:0
+0x43     ``RES_BLOCKS``    R     blocks integrated, minus one
+0x44+3i  ``RES_PEAK_HI``   R     peak i noncoherent sum, bits 23:16 (in bits 7:0)
+0x45+3i  ``RES_PEAK_LO``   R     peak i noncoherent sum, bits 15:0
+0x46+3i  ``RES_PEAK_ID``   R     bits 12:9 lane, bits 8:0 hypothesis of peak i
+0x5C     ``RES_NOISE_2``   R     noise sum bits 39:32 (in bits 7:0)
+0x5D     ``RES_NOISE_1``   R     noise sum bits 31:16
+0x5E     ``RES_NOISE_0``   R     noise sum bits 15:0
+=======  ================  ====  ===============================================================
 
 Lane registers exist for l = 0 to ``LANES``-1; higher lane addresses up to
 0x3F read 0. Registers marked RW keep their value until written or

@@ -1,0 +1,159 @@
+Badgerhole-ACQ design review
+============================
+
+The plan was reviewed before any design work by three reviewers who had no
+part in it and were given only the requirements and the plan. Each looked for
+one kind of fault (ordinary operation, then limits, errors and mode changes,
+then the budgets). They worked concrete cases through the plan step by step,
+recomputed its budgets, and reported only faults that they could show with a
+failing case. Findings R1 to R9 come from that pass. A second pass worked six
+more cases (C1 to C6) through the plan by reading it. Every finding was fixed
+in the plan or settled in the interface specification (*Badgerhole-ACQ
+interface*), and each is covered by the test or run in its last column. Tests
+are named by their testbench plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At the midpoint cell estimates the sizing rule picks 12 lanes. Six
+       banks in a row need 4,907 um and the 3.5:1 outline is about 4,700 um
+       wide. At ten lanes the east end had no margin.
+     - high
+     - The two-row floorplan is stated for 6 to 10 lanes with its minimum
+       width. Eleven or twelve lanes need a third bank row and a new review.
+     - Cell count by unit and the ``LANES`` choice in the run records, and
+       the floorplan check in CI
+   * - R2
+     - GPS with P = 3,600 and n = 0. Hypotheses 449 to 511 cross from chip
+       1,022 to chip 0, and a whole-word feed shifts in the unused bit 15 of
+       word 63, which puts every later code sample one chip off.
+     - high
+     - The prefetch follows a chip pointer that wraps at the code length to
+       word 0, bit 0.
+     - ``+test=wrap``, for GPS L1 C/A, BeiDou B1I and Galileo E1 against
+       the model
+   * - R3
+     - A ring reset while the loader copies lane 3 clears the registers
+       under the copy. Lanes 3 to 9 start at frequency 0 and phase 0 and
+       the report is wrong with no error. A code write can be torn the same
+       way.
+     - high
+     - The core commits a copy or a code write only if the ring reset flag
+       stayed low over the commit window, and otherwise drops it with its
+       status.
+     - ``+test=ring_reset``, with a ring reset in each cycle of the copy and
+       of a code write
+   * - R4
+     - A command round trip takes about 300 ns and a code-write frame
+       200 ns. Code written back to back overruns the handshake, and the
+       node cannot stall the ring.
+     - medium
+     - The node answers busy while the previous command is crossing, and the
+       interface specification gives the spacing that is never answered busy.
+     - ``+test=cmd_spacing``, back to back with retries and at the stated
+       spacing with none busy
+   * - R5
+     - A core reset of 20 ns is shorter than a ring cycle and a two-flop
+       synchronizer can miss it. The ring accepts a START that then runs
+       after the reset.
+     - medium
+     - Each raw reset sets the other domains' flags asynchronously. A command
+       pending at a core reset is dropped and recorded in ``STATUS``.
+     - ``+test=core_reset_cmd``, with a minimum-length core reset at each
+       cycle of a START, and the crossing check
+   * - R6
+     - With ``pk_ready`` low after word 5 of a report, a new START released
+       the results, and ``pk_data`` changed under ``pk_valid`` or the packet
+       was cut.
+     - medium
+     - The report has its own output buffer, freed by its last transfer. A
+       started packet completes, and START is refused until the report has
+       left.
+     - ``+test=backpressure``, with ``pk_ready`` low in mid-packet while
+       START and ABORT are sent
+   * - R7
+     - With a bank clock 0.3 ns early and one delay cell left, each bank data
+       input needs three delay cells and each address input two, about 1.5%
+       of the cell area against a 2% hold limit.
+     - medium
+     - The bank clock arrives about 0.6 ns early at the slow corner, and the
+       SRAM inputs get their own hold line of at most 1% of the cell area.
+     - The hold-buffer report after clock tree synthesis, and the bank
+       offset per column
+   * - R8
+     - The NCO advances only on streamed samples while the code phase
+       follows the block number, so one dropped block leaves the carrier 44
+       steps behind. A free-running 16-bit count also wraps in mid-search.
+     - low
+     - A block dropped during a search ends it with ``OVERRUN``. The lanes
+       count blocks from the search's first block and keep the block start
+       phase reduced modulo the code length.
+     - ``+test=overrun``, with the sample rate raised until blocks drop in
+       mid-search
+   * - R9
+     - With five columns the core centre lies on column 2's banks and column
+       0 starts at the west edge, so the planned centre gap and bank-free
+       west end do not exist.
+     - low
+     - ``clk`` and ``rst_n`` enter at the gap between columns 2 and 3, the
+       front end and code RAM sit in column 0's band, and the east end takes
+       the width left over.
+     - The floorplan check in CI, and the clock report of insertion delay
+       and skew per column
+   * - C1
+     - One search started just before and just after a block boundary begins
+       at block 1,000 or 1,001, and its peak moves by 44 samples. The header
+       gave only a block count, the same both times.
+     - high
+     - The header and the result registers carry the number of the search's
+       first block, and P + h refers to that block's first sample.
+     - ``+test=first_block``
+   * - C2
+     - A reset flag rises at any time against the receiving clock. A pending
+       command can be cleared while its drop is not recorded. RTL simulation
+       shows a clean edge.
+     - medium
+     - The flag passes an asynchronously set flop and two ordinary flops
+       before any logic uses it, and the commit window is longer by that
+       delay.
+     - ``+test=resets``, and the crossing check of each flag
+   * - C3
+     - A core reset during a code RAM write changes the address under the
+       write enable and can write another word. The user reloads only the
+       dropped word, and the next search uses damaged code with no error.
+     - high
+     - A core reset sets ``CODE_WORDS`` to 0, and START is refused until the
+       whole code has been loaded again.
+     - ``+test=code_lost``
+   * - C4
+     - A core reset after seven words of a report cuts it short. The receiver
+       takes the next header as word 8 and stays out of frame for every
+       later report.
+     - high
+     - Bit 31 is set only in the header, and a receiver restarts its packet
+       at any word with bit 31 set.
+     - ``+test=resets``, whose monitor frames packets by bit 31 alone
+   * - C5
+     - With the core held in reset until both buffers are full, the first
+       samples of the third block are lost. The block completes after a
+       buffer is freed and passes as valid.
+     - medium
+     - The buffer is chosen at a block's first sample. With none free then,
+       the whole block is dropped and counted.
+     - ``+test=drop_rule``
+   * - C6
+     - A START request is high at a ring edge while ``rst_n`` is low for
+       4 ns. The core leaves reset before the ring can withdraw the request
+       and runs the START that the ring records as dropped.
+     - medium
+     - Every reset has a minimum length that covers the flags, the
+       withdrawal of a pending request and the handshakes.
+     - ``+test=core_reset_cmd``, and ``+test=resets`` at the minimum length,
+       alone and together

@@ -1,0 +1,699 @@
+Badgerhole-ACQ specification
+============================
+
+Badgerhole-ACQ is the acquisition correlator bank of the receiver. It packs
+4-bit complex samples from the RF decimator into blocks of 44, and each of
+its ``LANES`` lanes correlates every block against 512 code-phase hypotheses
+at one Doppler bin. Each lane keeps its coherent and noncoherent sums in a
+single-port SRAM bank of its own. When a search ends, a peak sorter sends the
+eight strongest hypotheses and a noise-floor sum to the tracking channels.
+Configuration, the spreading code and the results also travel on the chip's
+register ring.
+
+We close the block flat as one level, ``acq``, on IHP SG13G2 at 130 MHz with
+the restricted cell list. It holds about 115,000 standard cells and
+``LANES`` + 1 SRAMs. The lanes are the only repeated unit, and they hang on
+buses that run the length of the strip, so a hardened lane would only move the
+timing problem to its pins. Flat timing is therefore the sign-off timing.
+
+The ports, registers, report format, arithmetic and reset rules are given in
+the interface specification (*Badgerhole-ACQ interface*), and this document
+does not repeat them. The pins, supplies and views that the chip sees are in
+*Badgerhole-ACQ integration notes*.
+
+Units
+-----
+
+``COLUMNS`` is (``LANES`` + 1) / 2, and column c holds lanes 2c and 2c+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Module
+     - Function
+     - Clock domain
+   * - ``acq``
+     - Top level. Reset synchronizers and flags, the broadcast register
+       stages of each column, wiring, and the scan ports
+     - all
+   * - ``acq_smp_front``
+     - Packs samples into two block buffers, numbers the blocks, offers each
+       to the core with a four-phase handshake, and streams the copied block
+       to the lanes
+     - ``smp_clk``, ``clk``
+   * - ``acq_ring_node``
+     - Ring frames, the register file, ``STATUS``, the command requester and
+       the results snapshot
+     - ``ring_clk``
+   * - ``acq_cfg``
+     - Core side of the command channel. Takes START, ABORT and code writes,
+       copies the configuration under the commit rule, and drives the
+       configuration bus
+     - ``clk``
+   * - ``acq_seq``
+     - Search state machine. Takes blocks, marks first, dump and final
+       blocks, detects an overrun, decides the outcome, and starts the merge
+       and the report
+     - ``clk``
+   * - ``acq_lane``
+     - Carrier NCO and wipe-off, the code window and its prefetch, the
+       correlator, and the read-modify-write loop on the lane's bank
+     - ``clk``
+   * - ``acq_code_feed``
+     - Writes the code RAM and serves the lanes' word requests in round
+       robin, with one read a cycle at most
+     - ``clk``
+   * - ``acq_sorter``
+     - A sorted eight-entry list per lane and the noise sum, merged into the
+       eight peaks at the end of a search
+     - ``clk``
+   * - ``acq_report``
+     - The peak report, sent from its own output buffer
+     - ``clk``
+   * - ``acq_bank_sram``, ``acq_code_sram``
+     - Wrappers of the SRAM macros that tie the unused pins
+     - ``clk``
+   * - ``acq_reset_sync``
+     - Two-flop reset synchronizer, bypassed in test mode
+     - each
+   * - ``acq_reset_flag``
+     - Status flag of another domain's reset. An asynchronously set flop
+       followed by two flops of the local clock
+     - each
+   * - ``acq_sync``
+     - Two-flop synchronizer of independent single-bit levels
+     - each
+   * - ``acq_clock_gate``
+     - Wrapper of the clock gate ``sg13g2_slgcp_1``
+     - ``clk``
+   * - ``acq_pipe``
+     - One register stage of a broadcast bus
+     - ``clk``
+
+Data flow
+---------
+
+Samples enter on the west edge. The sample domain fills one of two block
+buffers at a time and numbers every block. It takes a free buffer at a
+block's first sample or drops the whole block, and it offers each full buffer
+to the core with a four-phase request and acknowledge. The buffer stays held
+until the core has copied it. The core takes a block only when every lane is
+ready, copies it, and streams it to the lanes as 44 samples on consecutive
+cycles together with its first, dump and final flags. Blocks that arrive
+while no search runs are copied and discarded.
+
+The samples arrive at 4.092 Msps, nominally on every fourth cycle of the
+16.368 MHz sample clock. A block therefore takes 176 sample clock cycles, or
+10.753 us, which is 1,397.9 cycles of the core clock. We call this the block
+period of 1,398 core cycles. All the per-block work of the core must fit into
+it.
+
+A lane works on one block at a time:
+
+1. Wipe-off. As the 44 samples pass, the lane's carrier NCO (a 32-bit phase
+   accumulator, advanced once per sample) rotates each one, and the rotated
+   I and Q are shifted into the lane's wiped-sample register. The NCO phase
+   carries over from block to block within a search.
+2. Code window. A shifter holds 44 code samples. For hypothesis h of block n
+   it holds the samples at phases P + 44n + h + k (k = 0 to 43), where P is
+   the lane's start phase and n counts blocks from the search's first block.
+   The lane keeps its block start phase as a running value reduced modulo the
+   code length at every block, so no counter wraps.
+3. Sweep. The lane updates one hypothesis every two cycles, with a bank read
+   on one cycle and a bank write on the other. The correlator sums the 44
+   wiped samples, each negated where its code sample is negative, for I and
+   for Q.
+4. Accumulate. The loop below adds the correlation into the coherent sums,
+   and on a dump block it also adds the magnitude into the noncoherent sum
+   and clears the coherent sums. On the first block of a search the word read
+   is taken as zero.
+
+The lane's work per block and its margin are:
+
+=============================================  ===========
+Step                                           Core cycles
+=============================================  ===========
+Wipe-off while the block streams past          44
+Sweep of 512 hypotheses at two cycles each     1,024
+Loop tail and refill of the code window        about 20
+Lane busy per block                            about 1,088
+Margin against the block period                about 310
+=============================================  ===========
+
+Two rules hold the lane to this. The sweep of a block ends within 1,100
+cycles of the lane's first streamed sample, and the lane's ready returns
+within 1,300 cycles of it. At the nominal rate the core sees blocks at least
+1,396 cycles apart, because the request synchronizer adds one cycle of jitter
+to the 1,397.9. A lane that uses its whole 1,300 cycles is still ready about
+80 cycles early, after the take, the column stages and the ready chain (about
+15 cycles in all at ten lanes) are counted.
+
+There is no multicycle path in the design. The two-cycle rhythm of the sweep
+is real pipelining.
+
+Accumulation loop
+~~~~~~~~~~~~~~~~~
+
+The bank word holds coherent I in bits 63 to 44, coherent Q in bits 43 to 24,
+and the noncoherent sum in bits 23 to 0. The magnitude is an
+alpha-max-plus-beta-min estimate, so the loop needs no multiplier. Reads use
+odd clock edges and writes even ones, counted from the edge at which the bank
+captures the read.
+
+====  ======================================================================
+Edge  Step
+====  ======================================================================
+E1    The bank captures the read of word h
+E2    The output register at the macro's DOUT pins captures the data
+E3    Coherent I and Q plus the correlation, saturated
+E4    Magnitude, on a dump
+E5    Noncoherent sum, saturated, with the write data and address
+      registered at the bank
+E6    The bank captures the write of word h
+====  ======================================================================
+
+The write lands five cycles after its read. Word h is not read again until
+the next block, so the loop needs no bypass. The bank inputs come straight
+from registers and nothing sits between DOUT and the output register.
+
+Code feed
+~~~~~~~~~
+
+Chips become samples by repeating each chip four times (GPS L1 C/A, Galileo
+E1) or twice (BeiDou B1I), and for Galileo E1 the shifter inverts the second
+half of each chip for the BOC(1,1) subcarrier. None of the code lengths is a
+multiple of 16 (1,023 = 63 x 16 + 15), so the prefetch follows a chip pointer
+that wraps at the code length to word 0, bit 0. The partial last word is
+never shifted in whole.
+
+The wrap is common. The window of one block spans 44 + 511 = 555 samples,
+and the GPS and BeiDou codes are 4,092 samples long, which is 93 blocks. A
+lane therefore crosses the end of the code in about 13 of every 93 blocks.
+The Galileo code is four times longer, and a lane crosses its end in about
+13 of every 372 blocks.
+
+The 555 samples of a block need at most 10 code words at four samples per
+chip and 19 at two. At ten lanes that is at most 190 reads per block period,
+so the code RAM's single port is busy in under 14% of the cycles (under 17%
+at twelve lanes). During a sweep a BeiDou lane finishes a word every 64
+cycles. A request waits behind at most ``LANES`` - 1 others and then makes a
+round trip through the column stages and the RAM of under 20 cycles, so one
+word requested ahead is enough and a sweep never waits for code.
+
+Broadcast pipeline
+~~~~~~~~~~~~~~~~~~
+
+The buses run east and west along the centre line of the middle band with
+one ``acq_pipe`` stage per column. A lane therefore sees the stream one cycle
+after the lanes of the column west of it, and all its timing is relative to
+that arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 14 44
+
+   * - Bus
+     - Direction
+     - Bits
+     - Contents
+   * - Sample stream
+     - east from the front end
+     - 13
+     - valid, I, Q, first sample, and the first, dump and final flags
+   * - Code words
+     - east from the code feed
+     - 22
+     - valid, lane, tag and the 16-bit word
+   * - Configuration
+     - east
+     - 38
+     - valid, lane, field and 32 bits of data
+   * - Search control
+     - east
+     - 4
+     - go, stop and the mode
+   * - Ready
+     - west
+     - 1
+     - AND of the column's lanes and the stage east of it
+   * - Code requests
+     - west to the code feed
+     - 9 a lane
+     - word address and tag
+   * - Final sums
+     - east to the sorter
+     - 34 a lane
+     - valid, 24-bit noncoherent sum and 9-bit hypothesis
+   * - Saturation
+     - east to the sequencer
+     - 1 a lane
+     - the lane's sticky saturation flag
+
+All the eastward buses start at the west end, where the front end and the
+code feed are, and the ready chain ends there. The sequencer and the
+configuration loader are placed at the east end, next to the sorter and the
+ring node. Their links to the west end (block offer and take, the
+configuration bus, the search control, the code writes and the collected
+ready) therefore cross the strip, about 4 mm, within one core cycle. They are
+the longest wires of the design and must be buffered to meet the period. The
+sequencer allows for the column stages. It trusts ready no earlier than 32
+cycles after a stream ends, and it starts the merge no earlier than 32 cycles
+after every lane is ready again after the final block.
+
+Each bus stays in the middle band, because the bank rows block Metal1 to
+Metal4 and no signal can cross them. The widest point is near the east end,
+where the final sums of eight to ten lanes, the column buses and the
+sequencer's and loader's links to the west end add up to under 500 wires. The
+band offers about 2,100 tracks on each of Metal3 and Metal5, so the buses
+take under an eighth of the horizontal tracks (estimate).
+
+Peak sorter and report
+~~~~~~~~~~~~~~~~~~~~~~
+
+During the final block of a search each lane passes every noncoherent sum
+that it writes back east to the sorter, with its hypothesis. The sorter keeps
+one sorted eight-entry list per lane, which takes one value every two cycles,
+and adds every sum into the noise sum. Once every final sum has arrived, the
+sequencer starts the merge, which takes the eight strongest entries of all
+the lists in the ranking order of the interface specification
+(*Badgerhole-ACQ interface*, Arithmetic). The report is copied into its own
+output buffer, which is freed only by the transfer of its last word, so a
+packet once started always completes and the next search cannot overwrite it.
+The results stay in the core until the ring domain has taken its snapshot.
+
+The report must start within one block period of the last sample. We budget
+it as follows, for ten lanes (``COLUMNS`` = 5):
+
+=====================================================================  ===========
+Step                                                                   Core cycles
+=====================================================================  ===========
+Last sample to the block request seen in the core                      11
+Offer to the sequencer and take back to the front end                  4
+Take to the first streamed sample                                      3
+Stream offset to the easternmost column                                5
+Easternmost lane's first sample to ready again after the final block   1,120
+Ready chain to the sequencer                                           6
+Sequencer wait before the merge                                        32
+Merge and header                                                       40
+Total                                                                  1,221
+Margin against the block period                                        177
+=====================================================================  ===========
+
+The row of 1,120 cycles is a rule for the final block, made of the
+1,100-cycle sweep rule and 20 cycles for the loop tail. The lane's
+1,300-cycle ready rule serves throughput and would not fit here. The merge
+and the header together must take no more than 40 cycles. The sustained
+workload of the testbench measures the latency at the ports (``FIGURE
+report_latency_cycles``), with ``pk_ready`` held high.
+
+Ring node and commands
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node forwards every symbol with a fixed latency, registered at both
+pins, and answers frames addressed to it in place. It serves every read from
+ring-domain registers (the configuration, ``STATUS`` and a snapshot of the
+last results), so a read never waits on another clock. START, ABORT and code
+writes cross to the core as commands with a four-phase handshake. A START
+makes the core's loader read the held ring-domain configuration word by word
+and write it over the configuration bus into the lanes' working registers.
+While a search is active the ring domain refuses configuration and code
+writes, so the configuration stays stable under the copy.
+
+The round trip of one command is:
+
+==============================================================  ============
+Step                                                            Worst time
+==============================================================  ============
+Request through two core flops                                  23 ns
+Core acts and registers the acknowledge                         8 ns
+Acknowledge through two ring flops, request lowered             120 ns
+Low request through two core flops                              23 ns
+Core lowers the acknowledge                                     8 ns
+Low acknowledge through two ring flops, ``BUSY`` clears         120 ns
+Round trip                                                      about 300 ns
+==============================================================  ============
+
+This is 7.5 ring cycles, while a frame lasts five. A CPU that writes the code
+back to back therefore sends the next frame while the last is still crossing,
+and the node cannot stall the ring. It answers such a frame busy instead, and
+the originator retries. The command spacing in the interface specification
+(*Badgerhole-ACQ interface*, Command spacing) covers the round trip, the
+point within the frame at which the node decides, and the synchronizer
+uncertainty at both ends.
+
+Clocks and modes
+----------------
+
+===============  ================  ===============================================
+Clock            Period            Used by
+===============  ================  ===============================================
+``clk``          7.692 ns          lanes, sorter, sequencer, loader, code feed,
+                                   report, and the core half of the front end
+``smp_clk``      61.095 ns         sample packing and the block buffers
+``ring_clk``     40 ns             ring node and its registers
+===============  ================  ===============================================
+
+The three clocks are asynchronous to each other. Setup is timed with an
+uncertainty of 3% of each period and hold with 50 ps, at the slow corner
+(1.08 V, 125 C) with OCV, and hold also at the fast corner. The modes are
+``func`` and ``shift``. In ``shift`` every clock runs at 40 ns and
+``scan_en`` and ``test_mode`` are held high by case analysis. In ``func``
+both are held low.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through ``acq_reset_sync`` in its domain. In test mode the
+synchronizers are bypassed, so the tester controls the resets. A reset of one
+domain clears that domain and the receiving half of each handshake that it
+owns. The other domains see it through ``acq_reset_flag``. The raw reset sets
+a flop asynchronously, and two ordinary flops of the receiving clock follow
+it before any logic uses the flag. The set flop's output rises at any time
+against the receiving clock, so logic that used it directly could see the
+flag in some flops and miss it in others.
+
+A core reset invalidates the code RAM. It clears the flops that drive the RAM
+asynchronously, and the address bits of a write in progress can then fall
+at different times while the write enable is still high, which may write
+another word. No timing check covers this, so the ring domain restarts
+``CODE_WORDS`` and refuses START until the code has been loaded again.
+
+Each reset must outlast every reaction that it starts in another domain. The
+slowest chain is the block acknowledge, cleared by a core reset. It is seen
+through two flops of the sample clock (up to three sample cycles, 183 ns) and
+answered at the next sample edge (61 ns), and the answer passes back through
+two core flops (23 ns), which is about 270 ns in all. The same chain against
+the ring clock (a START pending at a short core reset) takes four ring cycles
+and three core cycles, about 185 ns. The minimum reset length in the
+interface specification (*Badgerhole-ACQ interface*, Resets) leaves more than
+200 ns over the longest chain.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing uses one of three schemes: a two-stage synchronizer of an
+independent level, a reset-status flag, or qualified data that is held
+stable while a synchronized level says that it may be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 32 16 28
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+     - Qualified by
+   * - sample
+     - core
+     - block request
+     - synchronizer
+     -
+   * - core
+     - sample
+     - block acknowledge
+     - synchronizer
+     -
+   * - sample
+     - core
+     - held block and its block number
+     - qualified data
+     - the synchronized block request. The buffer is held until the
+       acknowledge returns
+   * - ring
+     - core
+     - command request
+     - synchronizer
+     -
+   * - core
+     - ring
+     - command acknowledge
+     - synchronizer
+     -
+   * - ring
+     - core
+     - command kind, code address and code data
+     - qualified data
+     - the synchronized command request, and the commit rule
+   * - ring
+     - core
+     - configuration (mode, intervals, lane frequencies and phases)
+     - qualified data
+     - the synchronized START request. ``ACTIVE`` holds the registers, and
+       the commit rule applies
+   * - core
+     - ring
+     - search active, code write dropped
+     - synchronizer
+     -
+   * - core
+     - ring
+     - results (outcome, saturation, first block, blocks, peaks, noise)
+     - qualified data
+     - the synchronized active level, low. The core holds the results while
+       no search is active
+   * - sample reset
+     - core, ring
+     - ``smp_rst_n``
+     - reset-status flag
+     -
+   * - core reset
+     - ring
+     - ``rst_n``
+     - reset-status flag
+     -
+   * - ring reset
+     - core
+     - ``ring_rst_n``
+     - reset-status flag
+     -
+
+The commit rule is that the core commits a configuration copy or a code
+write only if the ring reset flag stayed low over the window that the
+interface specification gives (*Badgerhole-ACQ interface*, Resets), and
+otherwise drops it with its status. The window is longer than the flag's
+path through its three flops, so a ring reset that clears the registers
+during the last capture is still seen.
+
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
+at most one core period, with ``set_false_path -hold``. There are no clock
+groups and no blanket exceptions.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 16 10 24
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Area (mm2)
+     - Pins
+   * - ``u_lane[i].u_bank``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 0.150
+     - A port functional, BM tied high, BIST pins tied off, A_DLY tied high
+   * - ``u_code_feed.u_code_ram``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.8 x 118.78
+     - 0.028
+     - as above
+
+The SRAM timing figures in this section come from the macros' Liberty
+models, which are abstract (they carry no internal power), so they are
+estimates until sign-off timing on the routed block.
+
+The bank's read path binds. At the slow corner the clock-to-output is 6.42
+to 6.73 ns, depending on slew and load, against a period of 7.692 ns:
+
+=============================================  ===========
+Term                                           ns
+=============================================  ===========
+Period                                         7.692
+Setup uncertainty                              -0.231
+Clock-to-output with 5% derate (6.73 x 1.05)   -7.067
+Register setup                                 about -0.1
+Left at equal clock arrival                    about 0.3
+Early bank clock                               about +0.6
+Left                                           about 0.9
+=============================================  ===========
+
+The output register therefore sits at the DOUT pins with no logic before it,
+and the bank clock arrives about 0.6 ns ahead of the lane's registers at the
+slow corner. The write side gives up those 0.6 ns and still keeps more than
+5 ns, because the bank's input setup is small.
+
+The same early clock pays for most of the banks' input hold. At the slow
+corner the bank wants up to about 1.05 ns of hold on its data and address
+inputs, and only one delay cell (about 0.23 ns) is left in the library. With
+an offset of 0.3 ns each input would need two or three delay cells, about
+1.5% of the cell area. With 0.6 ns the register's clock-to-output covers most
+of what remains, and at most one delay cell is needed per input. At the fast
+corner the offset shrinks with the cells, and together with the register's
+clock-to-output it must still cover the DIN hold of 0.37 ns. The clock
+report gives the offset per column at both corners.
+
+Hold buffers and delay cells together stay under 2% of the cell area, and
+those on the SRAM inputs are a line of their own, at most 1%. The
+hold-buffer report after clock tree synthesis gives both shares.
+
+The code RAM reads in about 5.0 ns at the slow corner. It has room for the
+same structure and uses it.
+
+Floorplan
+---------
+
+The outline is 3.5:1, with its long edges north and south facing the
+neighbours, at 62% utilization. The figures below are for the planned ten
+lanes and about 3.6 mm2 of placed area (estimate), and they are derived again
+from the frozen design's area.
+
+=====================================================  ================================
+Quantity                                               Value
+=====================================================  ================================
+Core area, 3.6 / 0.62                                  5.81 mm2
+Core outline, width = sqrt(5.81 x 3.5)                 about 4,510 x 1,290 um
+Column pitch, bank 784.48 and gap 40                   824.48 um
+Five columns, 4 x 824.48 + 784.48                      4,082 um
+East end, 4,510 - 4,082                                about 430 um
+Middle band, 1,290 - 2 x 191.34                        about 905 um
+Minimum width, five columns and about 70 um of pins    about 4,150 um
+Placed area at the minimum width                       about 3.05 mm2
+=====================================================  ================================
+
+The minimum width leaves the east end room for the 43 north pins of the peak
+link and ring output at about 1.5 um spacing. For another lane count the
+minimum width is 824.48 x ``COLUMNS`` - 40 + 70 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Placement
+   * - North bank row
+     - Banks of the odd lanes, orientation R0 (pins facing south), flush
+       with the north core edge
+   * - South bank row
+     - Banks of the even lanes, orientation MX (pins facing north), flush
+       with the south core edge
+   * - Columns
+     - Column c at x = c x 824.48 um from the west core edge
+   * - Middle band
+     - Each lane's logic in its half of its column, next to its bank's pins.
+       The broadcast stages and the clock trunk run along the centre line
+   * - West end of column 0
+     - Sample front end and code RAM, with the sample pins at the middle of
+       the west edge
+   * - East end
+     - Sorter, sequencer, loader and report, extending into column 4's band.
+       The ring node spans the east end from south to north
+   * - Gap between columns 2 and 3
+     - ``clk`` and ``rst_n`` pins on the south edge
+
+The banks block Metal1 to Metal4, and Metal5 runs east and west, so no
+signal crosses a bank row. Every broadcast and the sorter's input therefore
+stay in the middle band, and every north or south pin lies where there is no
+bank, at the east end or in the gap between columns 2 and 3. The pin table is
+in the integration notes (*Badgerhole-ACQ integration notes*, Pins).
+
+Clock tree
+~~~~~~~~~~
+
+The core centre (about x = 2,255 um) lies on column 2's banks, so ``clk``
+enters at the south gap between columns 2 and 3, about 200 um east of it. A
+buffered trunk runs north through the gap to the band's centre line and then
+east and west, with one tap per column and one at each end. The tree
+balances the unequal arms. Leaves are clusters of at most eight sinks, as
+the Liberty fanout limit requires. Each bank's clock pin hangs on its column
+tap above the leaf level, which gives it the early arrival of about 0.6 ns.
+Our clock report gives insertion delay, skew and the bank offset per column.
+The sample and ring clocks get small local trees at the west and east ends.
+
+Power grid
+~~~~~~~~~~
+
+The supplies are ``VDD`` and ``VSS``. The grid has Metal1 followpins on the
+rows, horizontal Metal5 straps across the whole core and over the banks, and
+vertical TopMetal1 straps, which are the block's supply pins. Nothing is
+drawn on TopMetal2. The Metal5 straps catch the banks' vertical Metal4 rails.
+A bank's ``VDD!`` rails reach only the 39 um at its pin edge, and its
+``VDDARRAY!`` rails the rest, so at least one ``VDD`` strap must cross each
+bank within that band. In both rows it faces the middle band. ``VDD!`` and
+``VDDARRAY!`` both connect to ``VDD``.
+
+Static IR drop is checked with each rail fed only where the chip's TopMetal2
+straps will cross the TopMetal1 pins. The share of the drop and the assumed
+crossing pitch are stated in the integration notes (*Badgerhole-ACQ
+integration notes*, Supply).
+
+Test
+----
+
+Every flip-flop is a scan flop. The clock gates are ``sg13g2_slgcp_1``,
+instantiated through ``acq_clock_gate``, with the test enable on
+``scan_en``, so every gated register shifts. The library keeps no latch
+outside the clock gates, so there are no lockup latches, and every chain
+stays inside one clock domain:
+
+=========  ===============  =====================================================
+Chains     Domain           Stitching
+=========  ===============  =====================================================
+6          ``clk``          by location, west to east, column by column, with
+                            the flops shared out evenly
+1          ``smp_clk``      the sample front end
+1          ``ring_clk``     the ring node
+=========  ===============  =====================================================
+
+No chain ends on a synchronizer's first stage. Hold is repaired with the
+shift paths timed. A scan shift simulation pushes a pattern through every
+chain.
+
+Restricted library
+------------------
+
+For this product the foundry approved only part of the standard-cell library.
+A script reads the installed PDK and writes the approved cell list. Every
+step of the flow uses only that list, including tie, fill, clock tree and
+hold cells, and a check finds no off-list instance in the routed netlist or
+among the GDS cell references.
+
+==========================================  ==================================================
+Rule                                        Cells removed
+==========================================  ==================================================
+Four-input NAND, NOR, AND and OR            ``sg13g2_nand4_1``, ``sg13g2_nor4_1``,
+                                            ``sg13g2_nor4_2``, ``sg13g2_and4_1``,
+                                            ``sg13g2_and4_2``, ``sg13g2_or4_1``,
+                                            ``sg13g2_or4_2``
+Compound gates with a four-high stack       none beyond the four-input gates, found from the
+                                            PDK's transistor netlists
+The 4:1 mux                                 ``sg13g2_mux4_1``
+Latches outside the clock gates             ``sg13g2_dlhq_1``, ``sg13g2_dlhr_1``,
+                                            ``sg13g2_dlhrq_1``, ``sg13g2_dllr_1``,
+                                            ``sg13g2_dllrq_1``
+Tri-state cells and the bus holder          ``sg13g2_ebufn_2/4/8``, ``sg13g2_einvn_2/4/8``,
+                                            ``sg13g2_sighold``
+The two longest delay cells                 ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``
+==========================================  ==================================================
+
+The clock gates ``sg13g2_lgcp_1`` and ``sg13g2_slgcp_1`` stay, and the
+design uses only the second. Hold is fixed with buffers and the one delay
+cell that remains, ``sg13g2_dlygate4sd1_1``. Synthesis builds wide functions
+from two- and three-input gates.
+
+Sizing at the first synthesis
+-----------------------------
+
+``LANES`` may lie between 6 and 12. The first synthesis counts cells by unit,
+and ``LANES`` is set to the value whose count comes nearest 115,000 cells.
+The two-row floorplan holds 6 to 10 lanes. Eleven or twelve lanes do not fit
+two bank rows in the 3.5:1 outline (six banks in a row need 4,907 um), so
+they would need a third, central bank row and a new review before layout.
+The outline is fixed at RTL freeze from the frozen design's area, at 62%
+utilization and 3.5:1, and joins the sign-off targets then. The run records
+give the cell counts and the choice.
