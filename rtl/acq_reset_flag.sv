@@ -1,0 +1,34 @@
+// Reset status of another clock domain, as seen by this one
+
+module acq_reset_flag (
+    input  logic clk,
+    input  logic rst_n,
+    input  logic foreign_rst_n,
+    output logic flag
+);
+
+    logic captured;
+    logic first_stage;
+
+    // The raw reset sets the capture flop at once. It stays set until the flag has risen, so a
+    // pulse shorter than a clock period is still seen after the first stage settles.
+    always_ff @(posedge clk or negedge foreign_rst_n) begin
+        if (!foreign_rst_n) begin
+            captured <= 1'b1;
+        end else begin
+            captured <= captured & ~flag;
+        end
+    end
+
+    // Synchronizer, showing a reset while this domain itself is in reset
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_stage <= 1'b1;
+            flag <= 1'b1;
+        end else begin
+            first_stage <= captured;
+            flag <= first_stage;
+        end
+    end
+
+endmodule
