@@ -1,10 +1,12 @@
 // Badgerhole-ACQ acquisition correlator bank. Samples are packed into blocks on the sample clock
-// and streamed along the strip to the lanes, one register stage per column of two lanes. The
-// lanes' final sums travel east to the sorter, whose peaks leave on the report link. The register
-// ring carries the configuration, the code and the results on its own clock.
+// and streamed east along the strip to the lanes, one register stage per column of three lanes,
+// with a copy of each bus in the north and the south band. The configuration travels west from the
+// loader at the east end, and the lanes' final sums travel east to the sorter, whose peaks leave on
+// the report link. The register ring carries the configuration, the code and the results on its
+// own clock.
 
 module acq #(
-    parameter int LANES = 10,
+    parameter int LANES = 12,
     parameter logic [7:0] NODE_ADDRESS = 8'h51
 ) (
     input  logic        clk,
@@ -27,7 +29,8 @@ module acq #(
     output logic [7:0]  scan_out
 );
 
-    localparam int COLUMNS = (LANES + 1) / 2;
+    localparam int COLUMNS = (LANES + 2) / 3;
+    localparam int BANDS = 2;
 
     // Widths of the buses along the strip
     localparam int STREAM_BITS = 13;
@@ -323,16 +326,36 @@ module acq #(
         .cd_word(cd_word)
     );
 
-    // Eastward buses with one stage per column. The lanes of column c use stage c + 1.
-    logic [STREAM_BITS-1:0]  stream_bus [COLUMNS+1];
-    logic [CONFIG_BITS-1:0]  config_bus [COLUMNS+1];
-    logic [CONTROL_BITS-1:0] control_bus [COLUMNS+1];
-    logic [CODE_BITS-1:0]    code_bus [COLUMNS+1];
+    // Each column holds lanes 3c (north bank row), 3c + 1 (south row) and 3c + 2 (middle row). A
+    // lane's logic sits in the band that its bank's pins face: the middle bank faces north in even
+    // columns and south in odd ones. Each band has its own copy of every bus, so no bus crosses a
+    // bank row inside a column.
+    function automatic int lane_band(input int lane);
+        if (lane % 3 == 0) begin
+            return 0;
+        end
+        if (lane % 3 == 1) begin
+            return 1;
+        end
+        return ((lane / 3) % 2 == 0) ? 0 : 1;
+    endfunction
 
-    assign stream_bus[0] = {st_valid, st_i, st_q, st_first, blk_first, blk_dump, blk_final};
-    assign config_bus[0] = {cfg_valid, cfg_lane, cfg_field, cfg_data};
-    assign control_bus[0] = {go, stop, mode};
-    assign code_bus[0] = {cd_valid, cd_lane, cd_tag, cd_word};
+    // Stream and code run east from the front end and the feed at the west end. The lanes of
+    // column c use stage c + 1.
+    logic [STREAM_BITS-1:0]  stream_bus [BANDS][COLUMNS+1];
+    logic [CODE_BITS-1:0]    code_bus [BANDS][COLUMNS+1];
+
+    // Configuration and control run west from the loader and the sequencer at the east end. The
+    // lanes of column c use stage c.
+    logic [CONFIG_BITS-1:0]  config_bus [BANDS][COLUMNS+1];
+    logic [CONTROL_BITS-1:0] control_bus [BANDS][COLUMNS+1];
+
+    for (genvar b = 0; b < BANDS; b++) begin : g_band_source
+        assign stream_bus[b][0] = {st_valid, st_i, st_q, st_first, blk_first, blk_dump, blk_final};
+        assign code_bus[b][0] = {cd_valid, cd_lane, cd_tag, cd_word};
+        assign config_bus[b][COLUMNS] = {cfg_valid, cfg_lane, cfg_field, cfg_data};
+        assign control_bus[b][COLUMNS] = {go, stop, mode};
+    end
 
     // Westward ready, an AND of each column's lanes with the columns east of it
     logic ready_chain [COLUMNS+1];
@@ -350,44 +373,46 @@ module acq #(
     logic [LANES*9-1:0] lane_nc_hyp;
 
     for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-        localparam int FIRST_LANE = 2 * c;
-        localparam int LAST_LANE = (2 * c + 1 < LANES) ? 2 * c + 1 : 2 * c;
+        localparam int FIRST_LANE = 3 * c;
+        localparam int LAST_LANE = (3 * c + 2 < LANES) ? 3 * c + 2 : LANES - 1;
 
-        acq_pipe #(
-            .WIDTH(STREAM_BITS)
-        ) u_stream_stage (
-            .clk(clk),
-            .rst_n(core_rst_n),
-            .d(stream_bus[c]),
-            .q(stream_bus[c+1])
-        );
+        for (genvar b = 0; b < BANDS; b++) begin : g_band
+            acq_pipe #(
+                .WIDTH(STREAM_BITS)
+            ) u_stream_stage (
+                .clk(clk),
+                .rst_n(core_rst_n),
+                .d(stream_bus[b][c]),
+                .q(stream_bus[b][c+1])
+            );
 
-        acq_pipe #(
-            .WIDTH(CONFIG_BITS)
-        ) u_config_stage (
-            .clk(clk),
-            .rst_n(core_rst_n),
-            .d(config_bus[c]),
-            .q(config_bus[c+1])
-        );
+            acq_pipe #(
+                .WIDTH(CODE_BITS)
+            ) u_code_stage (
+                .clk(clk),
+                .rst_n(core_rst_n),
+                .d(code_bus[b][c]),
+                .q(code_bus[b][c+1])
+            );
 
-        acq_pipe #(
-            .WIDTH(CONTROL_BITS)
-        ) u_control_stage (
-            .clk(clk),
-            .rst_n(core_rst_n),
-            .d(control_bus[c]),
-            .q(control_bus[c+1])
-        );
+            acq_pipe #(
+                .WIDTH(CONFIG_BITS)
+            ) u_config_stage (
+                .clk(clk),
+                .rst_n(core_rst_n),
+                .d(config_bus[b][c+1]),
+                .q(config_bus[b][c])
+            );
 
-        acq_pipe #(
-            .WIDTH(CODE_BITS)
-        ) u_code_stage (
-            .clk(clk),
-            .rst_n(core_rst_n),
-            .d(code_bus[c]),
-            .q(code_bus[c+1])
-        );
+            acq_pipe #(
+                .WIDTH(CONTROL_BITS)
+            ) u_control_stage (
+                .clk(clk),
+                .rst_n(core_rst_n),
+                .d(control_bus[b][c+1]),
+                .q(control_bus[b][c])
+            );
+        end
 
         acq_pipe #(
             .WIDTH(1)
@@ -399,30 +424,32 @@ module acq #(
         );
 
         for (genvar l = FIRST_LANE; l <= LAST_LANE; l++) begin : g_lane
+            localparam int BAND = lane_band(l);
+
             acq_lane #(
                 .LANE(l)
             ) u_lane (
                 .clk(clk),
                 .core_rst_n(core_rst_n),
                 .scan_en(scan_en),
-                .mode(control_bus[c+1][1:0]),
-                .cfg_valid(config_bus[c+1][37]),
-                .cfg_lane(config_bus[c+1][36:33]),
-                .cfg_field(config_bus[c+1][32]),
-                .cfg_data(config_bus[c+1][31:0]),
-                .go(control_bus[c+1][3]),
-                .stop(control_bus[c+1][2]),
-                .st_valid(stream_bus[c+1][12]),
-                .st_i(stream_bus[c+1][11:8]),
-                .st_q(stream_bus[c+1][7:4]),
-                .st_first(stream_bus[c+1][3]),
-                .blk_first(stream_bus[c+1][2]),
-                .blk_dump(stream_bus[c+1][1]),
-                .blk_final(stream_bus[c+1][0]),
-                .cd_valid(code_bus[c+1][21]),
-                .cd_lane(code_bus[c+1][20:17]),
-                .cd_tag(code_bus[c+1][16]),
-                .cd_word(code_bus[c+1][15:0]),
+                .mode(control_bus[BAND][c][1:0]),
+                .cfg_valid(config_bus[BAND][c][37]),
+                .cfg_lane(config_bus[BAND][c][36:33]),
+                .cfg_field(config_bus[BAND][c][32]),
+                .cfg_data(config_bus[BAND][c][31:0]),
+                .go(control_bus[BAND][c][3]),
+                .stop(control_bus[BAND][c][2]),
+                .st_valid(stream_bus[BAND][c+1][12]),
+                .st_i(stream_bus[BAND][c+1][11:8]),
+                .st_q(stream_bus[BAND][c+1][7:4]),
+                .st_first(stream_bus[BAND][c+1][3]),
+                .blk_first(stream_bus[BAND][c+1][2]),
+                .blk_dump(stream_bus[BAND][c+1][1]),
+                .blk_final(stream_bus[BAND][c+1][0]),
+                .cd_valid(code_bus[BAND][c+1][21]),
+                .cd_lane(code_bus[BAND][c+1][20:17]),
+                .cd_tag(code_bus[BAND][c+1][16]),
+                .cd_word(code_bus[BAND][c+1][15:0]),
                 .ready(lane_ready[l]),
                 .rq_addr(lane_rq_addr[l*8 +: 8]),
                 .rq_tag(lane_rq_tag[l]),
@@ -442,7 +469,7 @@ module acq #(
     logic [LANES-1:0]    sorter_sat;
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane_path
-        localparam int COLUMN = l / 2;
+        localparam int COLUMN = l / 3;
         localparam int WEST_STAGES = COLUMN + 1;
         localparam int EAST_STAGES = COLUMNS - COLUMN;
 
