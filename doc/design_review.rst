@@ -7,7 +7,9 @@ one kind of fault (ordinary operation, then limits, errors and mode changes,
 then the budgets). They worked concrete cases through the plan step by step,
 recomputed its budgets, and reported only faults that they could show with a
 failing case. Findings R1 to R9 come from that pass. A second pass worked six
-more cases (C1 to C6) through the plan by reading it. Every finding was fixed
+more cases (C1 to C6) through the plan by reading it. When the first synthesis set ``LANES`` to 12, the changed floorplan (three
+bank rows) was reviewed again by a reviewer who had only the requirements
+and the changed plan, which gave T1 to T6. Every finding was fixed
 in the plan or settled in the interface specification (*Badgerhole-ACQ
 interface*), and each is covered by the test or run in its last column. Tests
 are named by their testbench plusarg.
@@ -157,3 +159,54 @@ are named by their testbench plusarg.
        withdrawal of a pending request and the handshakes.
      - ``+test=core_reset_cmd``, and ``+test=resets`` at the minimum length,
        alone and together
+   * - T1
+     - With 12 lanes in four columns, a 680 um east end and a column pitch
+       of 950 um do not add up to the 4,750 um outline (175 um are left
+       over), and the east end would hold the sorter and the control units
+       at about 76% local density.
+     - medium
+     - The floorplan script derives the column pitch from the outline with
+       an east end of at least 830 um, which brings it near 60%.
+     - The floorplan check in CI (macro positions and keep-outs) and the
+       placement density map
+   * - T2
+     - The sample pins at the middle of the west edge land on the code RAM,
+       which is centred on the middle bank row there, and only Metal5
+       reaches them.
+     - medium
+     - The sample pins sit on the west edge at the height of the band that
+       holds the front end.
+     - The floorplan check in CI (pin sides and positions)
+   * - T3
+     - With the code RAM in the middle of the west end, the only crossing
+       between the bands west of the first column gap is a 23 um slot, too
+       narrow for the second band's copy of the broadcast buses.
+     - medium
+     - The code RAM moves to the south bank row's height at the west end
+       (MX, pins facing north), which leaves the whole west end free at the
+       middle row's height.
+     - The floorplan check in CI, and global routing overflow at the west end
+   * - T4
+     - Sign-off gives the block the whole 3% of static IR drop at the chip's
+       TopMetal2 crossings, but the chip grid's own drop adds to it.
+     - medium
+     - The block takes 2% and leaves 1% to the chip grid. The block's
+       sign-off configuration holds its drop to 2% as a goal, and the
+       integration notes state the split.
+     - The sign-off IR-drop figure against its 2% goal
+   * - T5
+     - The plan's sizes still quoted 115,000 cells, 11 SRAMs and lane and
+       sorter estimates that the first synthesis did not bear out.
+     - low
+     - The specification states the sizes from the first synthesis: about
+       98,000 cells and 13 SRAMs at 12 lanes.
+     - The cell count by unit in the run records
+   * - T6
+     - The configuration bus was fed from the west end, but the loader and
+       the sequencer sit at the east end, so a 4 mm link had no stated
+       route or register stage.
+     - low
+     - Configuration and control run west from the east end, one register
+       stage per column in each band. The remaining long links (block offer
+       and take, ready, code writes) are registered at both ends.
+     - Placed and routed timing of those links

@@ -26,3 +26,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# the chip grid takes 1% of the 3% static drop, so the block keeps 2%
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
