@@ -31,3 +31,11 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.0
+
+# In functional mode the scan ports keep the shift budget's share of their chain's clock period
+# (16 of 40 ns), so that every port is timed. The scan outputs are false paths in this mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
