@@ -1,0 +1,53 @@
+# Badgerhole-ACQ: synthesis, layout and checks of the flat block acq
+
+.DEFAULT_GOAL := place
+
+# Lanes as the RTL declares them, unless given on the command line
+LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/acq.sv)
+
+include kit/kit.mk
+include tools/synth.mk
+include tools/flow.mk
+
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+.PHONY: floorplan place check-floorplan picture early ci signoff
+
+floorplan: $(ACQ_BUILD)/2_floorplan.odb
+
+place: $(ACQ_BUILD)/3_place.odb
+
+# Floorplan and scan targets, held on the placed layout
+check-floorplan: $(ACQ_BUILD)/3_place.def
+	DEF=$< NETLIST=$(ACQ_NETLIST) RTL_LIST=$(ACQ_RTL_LIST) \
+	  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl > $(ACQ_BUILD)/reports/check_floorplan.log 2>&1 \
+	  || { grep -v "ODB-" $(ACQ_BUILD)/reports/check_floorplan.log; exit 1; }
+	grep -v "ODB-" $(ACQ_BUILD)/reports/check_floorplan.log
+
+picture: $(ACQ_BUILD)/3_place.png
+
+$(ACQ_BUILD)/3_place.png: $(ACQ_BUILD)/3_place.def flow/picture.tcl flow/views.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > /dev/null
+
+# Constraints against the limits, on the placed layout
+early: $(ACQ_BUILD)/3_place.def
+	$(SIGNOFF) run signoff/acq.toml --early $<
+
+# Every landing, in order, stopping at the first failure
+CI_SIGNOFF_ONLY = lock,design,bench,mutants
+
+ci:
+	$(MAKE) audit-test
+	python3 model/test_model.py
+	$(SIGNOFF) run signoff/acq.toml --only $(CI_SIGNOFF_ONLY)
+	$(MAKE) synth
+	$(MAKE) floorplan place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) picture
+
+# The whole sign-off on what the flow builds so far. The clock tree, routing and GDS stages are not
+# in the flow yet, so the checks of the routed layout fail for want of their files.
+signoff: synth place check-floorplan picture
+	$(SIGNOFF) run signoff/acq.toml
