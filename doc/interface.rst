@@ -282,7 +282,11 @@ A search ends in one of these ways, at the first that happens:
 - a core reset (``CORE_RESET``), recorded by the ring domain.
 
 After the search ends, ``ACTIVE`` falls within a few ring cycles and the
-result registers change once. An ABORT that reaches the core after the
+result registers change once. The ring domain takes the results only when it
+sees the search end, so a core reset within four ring cycles after the last
+word of a report transfers may leave ``OUTCOME`` at ``CORE_RESET`` with zero
+results, although the report on the peak link was complete. A core reset
+later than that leaves ``DONE`` and the results. An ABORT that reaches the core after the
 header was presented is ignored.
 
 Arithmetic

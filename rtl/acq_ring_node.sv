@@ -427,6 +427,12 @@ module acq_ring_node #(
 
     assign keep_results = record_core & (res_outcome == OUTCOME_DONE);
 
+    // The core never ends a search with NONE. Reading NONE means that a core reset cleared the
+    // outcome before its flag reached this domain, so the reset is recorded instead.
+    logic core_outcome_lost;
+
+    assign core_outcome_lost = (res_outcome == 3'd0);
+
     acq_clock_gate u_snapshot_gate (
         .clk(ring_clk),
         .enable(record_core | record_reset),
@@ -445,7 +451,7 @@ module acq_ring_node #(
             result_peak_hyp <= '0;
             result_noise <= '0;
         end else begin
-            result_outcome <= record_reset ? OUTCOME_CORE_RESET : res_outcome;
+            result_outcome <= (record_reset | core_outcome_lost) ? OUTCOME_CORE_RESET : res_outcome;
             result_sat <= keep_results & res_sat;
             result_first <= keep_results ? res_first : '0;
             result_blocks <= keep_results ? res_blocks_m1 : '0;
