@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is one run of the flow or the sign-off that decided something. The
+records beside this table give the paths, the diagnosis and the fix. Timing
+is at the slow corner (1.08 V, 125 C) with the project's constraints, ideal
+clocks before the clock tree. Area counts standard cells only.
+
+==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
+#   Run                         LANES  Stage         WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cell area
+==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
+1   first synthesis             10     synthesis     -0.61     n/a       n/a       n/a       n/a    1.627 mm2
+2   synthesis at 12 lanes       12     synthesis     -0.81     -93.7     n/a       n/a       n/a    1.907 mm2
+3   two-row floorplan           10     placement     +0.375    0         n/a       n/r       n/a    n/r
+4   three-row, no anchors       12     placement     n/r       n/r       n/a       5         n/a    n/r
+5   three-row, anchored         12     placement     +0.375    0         n/a       57        n/a    2.265 mm2
+6   bench and mutants           12     RTL           n/a       n/a       n/a       n/a       n/a    n/a
+==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
+
+Synthesis slack (runs 1 and 2) is the synthesis tool's own report with
+ideal clocks and wires by fan-out, before any repair and with a 10% late
+cell derate. Overflow in runs 4 and 5 is the number of tracks over the adjusted
+capacity in a trial global route of the placed design (not a flow stage
+yet); every such edge still had free tracks before adjustment. The cell
+area of run 5 is the synthesized area plus what the scan swap adds, before
+placement repair. "n/a" marks a figure the stage does not have and
+"n/r" one that was not recorded. Hold, clock tree, routing and DRC figures
+come with the first full pass, which has not been run.
+
+Records:
+
+- ``first_synthesis.rst``: runs 1 and 2, cell count by unit and the choice
+  of ``LANES``.
+- ``placement.rst``: runs 3 to 5, the three-row floorplan and the anchors.
+- ``bench_mutants.rst``: run 6, the testbench and the mutation check.

@@ -1,0 +1,40 @@
+Testbench and mutation check
+============================
+
+``signoff run signoff/acq.toml --only lock,design,bench,mutants`` on the RTL
+at 12 lanes. The bench's eleven runs took 45 s to build and run in
+Verilator. The first run failed one item: ``reset_sweep`` put a core reset
+a few ring cycles after the last word of a complete report, and the result
+registers read ``OUTCOME`` 0 (``NONE``) instead of ``DONE`` or
+``CORE_RESET``::
+
+    ERROR at 1521653.900 ns: snapshot sweep step 9 (core reset 3 ring
+    cycles from the last word): OUTCOME 0 after a complete report
+
+The ring domain copies the results two cycles after it sees the core's
+active level fall. A core reset in that window clears the core's outcome
+before the reset flag has passed its two flops into the ring domain, so the
+ring copied the cleared value. The core never ends a search with ``NONE``,
+so the ring node now records ``CORE_RESET`` when it reads that value. The
+interface specification states the window (a core reset within four ring
+cycles of the last word may record ``CORE_RESET``), and the bench accepts
+either outcome inside it and only ``DONE`` after it. After the fix all 16
+bench items pass.
+
+=========================================  =======  =======
+Figure                                     Before   After
+=========================================  =======  =======
+Bench items passed                         15 / 16  16 / 16
+FIGURE blocks_dropped                      0        0
+FIGURE report_latency_cycles               1,226    1,226
+Mutants caught, overall draw of 30         22       see below
+=========================================  =======  =======
+
+The mutation check caught 22 of 30 in the overall draw (73%, 85% needed,
+3 more proved equivalent and 1 set aside), which stands open in
+``signoff/pending``. The survivors were a sorter compare bit and a bank
+data bit that need noncoherent sums above 2^18, a lane's sample counter
+reset, the PHASE reduction state, the ring node's address decode for
+registers above 0x3F, the order of the refused and busy answers during a
+core reset, a stop in mid-sweep, a write that sets bit 1 of a register other
+than ``CONTROL``, and lane 11's configuration select.
