@@ -8,6 +8,7 @@ LANES ?= $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/acq.s
 include kit/kit.mk
 include tools/synth.mk
 include tools/flow.mk
+include tools/xcheck.mk
 
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -40,6 +41,8 @@ CI_SIGNOFF_ONLY = lock,design,bench,mutants
 ci:
 	$(MAKE) audit-test
 	python3 model/test_model.py
+	$(MAKE) xcheck
+	$(MAKE) xcheck-test
 	$(SIGNOFF) run signoff/acq.toml --only $(CI_SIGNOFF_ONLY)
 	$(MAKE) synth
 	$(MAKE) floorplan place

@@ -10,7 +10,7 @@ from. The arithmetic that turns samples into a report is given in
 Ports
 -----
 
-``LANES`` is a parameter of ``acq`` (10 unless stated), and ``NODE_ADDRESS``
+``LANES`` is a parameter of ``acq`` (12 unless stated), and ``NODE_ADDRESS``
 (default ``8'h51``) is the ring address of the node.
 
 ================  =====  ======  ============  =================================================
