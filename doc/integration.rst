@@ -7,15 +7,20 @@ channels to the north and the CPU subsystem to the south, with its long edges
 facing them. It takes samples from the RF decimator on its west edge, sends
 its peak reports north to the tracking channels, and is one node of the
 chip's register ring, which enters from the south and leaves to the north.
-The outline is 3.5:1 and is fixed at RTL freeze (*Badgerhole-ACQ
-specification*, Floorplan).
+The block is built with twelve lanes. The outline is 3.5:1 and is fixed at
+RTL freeze (*Badgerhole-ACQ specification*, Floorplan).
 
 Pins
 ----
 
-All signal pins lie where no SRAM bank is, at the east end, in the gap
-between columns 2 and 3, and at the middle of the west edge. The positions
-below are for ten lanes.
+The block's core is 4,807.68 x 1,375.92 um in a die of 4,823.04 x
+1,391.04 um. This is the outline derived from the first synthesis at twelve
+lanes. It is derived again at RTL freeze, which has not been declared, and
+the pins keep their edges and their places relative to the banks. All signal
+pins lie where no SRAM bank is, at the east end, in the gap between columns 1
+and 2, and in the south band on the west edge. The north and south pins are
+on Metal2 and the west pins on Metal3. Positions are measured from the west
+or south core edge.
 
 .. list-table::
    :header-rows: 1
@@ -31,38 +36,38 @@ below are for ten lanes.
      - ``smp_clk``, ``smp_rst_n``, ``smp_valid``, ``smp_i[3:0]``,
        ``smp_q[3:0]``
      - west
-     - middle, in the band between the bank rows
+     - the south band, about 367 to 417 um
      - ``smp_clk``
      - 27 ns input
    * - Peak report
      - ``pk_valid``, ``pk_data[31:0]``, ``pk_ready``
      - north
-     - east end, east of the last column's banks
+     - east end, about 3,996 um to the east corner
      - ``clk``
      - 3.5 ns input and output
    * - Ring out
      - ``ring_out[8:0]``
      - north
-     - east end
+     - east end, as above
      - ``ring_clk``
      - 16 ns output
    * - Ring in
      - ``ring_clk``, ``ring_rst_n``, ``ring_in[8:0]``
      - south
-     - east end
+     - east end, about 3,996 um to the east corner
      - ``ring_clk``
      - 16 ns input
    * - Core clock
      - ``clk``, ``rst_n``
      - south
-     - the 40 um gap between columns 2 and 3, about 2,433 to 2,473 um from
-       the west core edge
+     - the middle of the 192.80 um gap between columns 1 and 2, about
+       2,103 to 2,133 um
      -
      -
    * - Test
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
-     - east end
+     - east end, as above
      - each domain's clock in ``shift``
      - 16 ns in ``shift``
 
@@ -75,20 +80,28 @@ Supply
 ------
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the
-vertical TopMetal1 straps of its own grid, and the SRAMs' array supply is
+vertical TopMetal1 straps of its own grid, 3.28 um wide, with one strap of
+each net every 60 um and the two nets alternating. The SRAMs' array supply is
 joined to ``VDD`` inside. The chip's horizontal TopMetal2 straps cross the
 TopMetal1 pins and feed them there. Sign-off feeds each rail only at every
 TopMetal1 strap where it crosses a TopMetal2 strap of the chip grid at a
-pitch of P um. P is set when the block's power grid is built, and the chip
-grid must then keep that pitch or a finer one over the block.
+pitch of P um. P is set when the block's IR drop is first checked, and the
+chip grid must then keep that pitch or a finer one over the block.
 
-The static IR drop inside the block is at most 3% per rail, from those
-crossing points to any cell. The chip's own drop to the crossing points adds
-to it, so the chip's share is its total limit less this 3%.
+The static IR drop limit is 3% per rail from the chip's supply to any cell
+in the block, and it is split between the two grids:
+
+=========================================================  =====
+Share                                                      Limit
+=========================================================  =====
+Block grid, from the TopMetal2 crossings to any cell       2%
+Chip grid, from its supply to the TopMetal2 crossings      1%
+=========================================================  =====
 
 The block draws nothing on TopMetal2, which belongs to the chip and may cross
-the block freely. The block uses Metal1 to Metal5 for signals and Metal5 and
-TopMetal1 for its grid, so no chip signal should cross it below TopMetal2.
+the block freely. The block routes signals on Metal2 to Metal5, and its grid
+uses Metal1, Metal5 over the SRAMs only, and TopMetal1, so no chip signal
+should cross it below TopMetal2.
 
 Clocks
 ------
@@ -129,7 +142,8 @@ Test
 ----
 
 The block has eight scan chains, each inside one clock domain, on
-``scan_in`` and ``scan_out``. In functional mode the chip holds ``scan_en``
+``scan_in`` and ``scan_out``. Six are on ``clk`` and one each on
+``smp_clk`` and ``ring_clk``. In functional mode the chip holds ``scan_en``
 and ``test_mode`` low. The scan outputs are false paths in functional mode.
 
 Hand-off

@@ -11,10 +11,10 @@ Configuration, the spreading code and the results also travel on the chip's
 register ring.
 
 We close the block flat as one level, ``acq``, on IHP SG13G2 at 130 MHz with
-the restricted cell list. It holds about 115,000 standard cells and
-``LANES`` + 1 SRAMs. The lanes are the only repeated unit, and they hang on
-buses that run the length of the strip, so a hardened lane would only move the
-timing problem to its pins. Flat timing is therefore the sign-off timing.
+the restricted cell list. At the twelve lanes chosen at the first synthesis
+it holds about 98,600 standard cells and 13 SRAMs. The lanes are the only
+repeated unit, and they hang on buses that run the length of the strip, so a
+hardened lane would only move the timing problem to its pins. Flat timing is therefore the sign-off timing.
 
 The ports, registers, report format, arithmetic and reset rules are given in
 the interface specification (*Badgerhole-ACQ interface*), and this document
@@ -24,7 +24,8 @@ does not repeat them. The pins, supplies and views that the chip sees are in
 Units
 -----
 
-``COLUMNS`` is (``LANES`` + 1) / 2, and column c holds lanes 2c and 2c+1.
+``COLUMNS`` is (``LANES`` + 2) / 3, and column c holds lanes 3c, 3c+1 and
+3c+2. At twelve lanes there are four columns.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +148,7 @@ within 1,300 cycles of it. At the nominal rate the core sees blocks at least
 1,396 cycles apart, because the request synchronizer adds one cycle of jitter
 to the 1,397.9. A lane that uses its whole 1,300 cycles is still ready about
 80 cycles early, after the take, the column stages and the ready chain (about
-15 cycles in all at ten lanes) are counted.
+13 cycles in all at twelve lanes) are counted.
 
 There is no multicycle path in the design. The two-cycle rhythm of the sweep
 is real pipelining.
@@ -194,9 +195,9 @@ The Galileo code is four times longer, and a lane crosses its end in about
 13 of every 372 blocks.
 
 The 555 samples of a block need at most 10 code words at four samples per
-chip and 19 at two. At ten lanes that is at most 190 reads per block period,
-so the code RAM's single port is busy in under 14% of the cycles (under 17%
-at twelve lanes). During a sweep a BeiDou lane finishes a word every 64
+chip and 19 at two. At twelve lanes that is at most 228 reads per block
+period, so the code RAM's single port is busy in under 17% of the cycles.
+During a sweep a BeiDou lane finishes a word every 64
 cycles. A request waits behind at most ``LANES`` - 1 others and then makes a
 round trip through the column stages and the RAM of under 20 cycles, so one
 word requested ahead is enough and a sweep never waits for code.
@@ -204,10 +205,15 @@ word requested ahead is enough and a sweep never waits for code.
 Broadcast pipeline
 ~~~~~~~~~~~~~~~~~~
 
-The buses run east and west along the centre line of the middle band with
-one ``acq_pipe`` stage per column. A lane therefore sees the stream one cycle
-after the lanes of the column west of it, and all its timing is relative to
-that arrival.
+The lanes hang on buses that run along the strip in the two bands between
+the bank rows. Each band has its own copy of the stream, code, configuration
+and control buses, with one ``acq_pipe`` stage per column, so no bus crosses
+a bank row inside a column. Stream and code run east from the front end and
+the code feed at the west end, and the lanes of column c see them after
+c + 1 stages, one cycle after the lanes of the column west of them.
+Configuration and control run west from the loader and the sequencer at the
+east end and reach column c after ``COLUMNS`` - c stages. All the timing of
+a lane is relative to these arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -218,23 +224,23 @@ that arrival.
      - Bits
      - Contents
    * - Sample stream
-     - east from the front end
+     - east from the front end, in each band
      - 13
      - valid, I, Q, first sample, and the first, dump and final flags
    * - Code words
-     - east from the code feed
+     - east from the code feed, in each band
      - 22
      - valid, lane, tag and the 16-bit word
    * - Configuration
-     - east
+     - west from the loader, in each band
      - 38
      - valid, lane, field and 32 bits of data
    * - Search control
-     - east
+     - west from the sequencer, in each band
      - 4
      - go, stop and the mode
    * - Ready
-     - west
+     - west, one chain
      - 1
      - AND of the column's lanes and the stage east of it
    * - Code requests
@@ -243,30 +249,33 @@ that arrival.
      - word address and tag
    * - Final sums
      - east to the sorter
-     - 34 a lane
-     - valid, 24-bit noncoherent sum and 9-bit hypothesis
-   * - Saturation
-     - east to the sequencer
-     - 1 a lane
-     - the lane's sticky saturation flag
+     - 35 a lane
+     - valid, 24-bit noncoherent sum, 9-bit hypothesis and the lane's
+       sticky saturation flag
 
-All the eastward buses start at the west end, where the front end and the
-code feed are, and the ready chain ends there. The sequencer and the
-configuration loader are placed at the east end, next to the sorter and the
-ring node. Their links to the west end (block offer and take, the
-configuration bus, the search control, the code writes and the collected
-ready) therefore cross the strip, about 4 mm, within one core cycle. They are
-the longest wires of the design and must be buffered to meet the period. The
-sequencer allows for the column stages. It trusts ready no earlier than 32
-cycles after a stream ends, and it starts the merge no earlier than 32 cycles
-after every lane is ready again after the final block.
+A lane's code requests and final sums pass one stage for each column on
+their way, so a lane in column c has c + 1 stages to the code feed and
+``COLUMNS`` - c to the sorter. The saturation flags are ORed at the east end
+into one registered bit for the sequencer.
 
-Each bus stays in the middle band, because the bank rows block Metal1 to
-Metal4 and no signal can cross them. The widest point is near the east end,
-where the final sums of eight to ten lanes, the column buses and the
-sequencer's and loader's links to the west end add up to under 500 wires. The
-band offers about 2,100 tracks on each of Metal3 and Metal5, so the buses
-take under an eighth of the horizontal tracks (estimate).
+The sequencer and the configuration loader are placed at the east end, next
+to the sorter and the ring node. Besides the configuration and the search
+control, which take the column stages, they have three links to the west end
+(block offer and take, the collected ready, and the code writes). These cross
+the strip, about 4 mm, within one core cycle and are registered at both ends.
+They are the longest wires of the design and must be buffered to meet the
+period. The sequencer allows for the column stages. It trusts ready no
+earlier than 32 cycles after a stream ends, and it starts the merge no
+earlier than 32 cycles after every lane is ready again after the final block.
+
+The bank rows block Metal1 to Metal4, and no layer above them runs north and
+south, so no signal passes from one band to the other across a bank. The two
+copies of each bus split at the ends of the strip, where no bank stands at the
+middle row's height. In each band the widest point is near the east end,
+where the final sums of its six lanes, the band's copy of the buses and the
+long links add up to under 400 wires. A band of about 400 um offers about
+950 horizontal tracks on each of Metal3 and Metal5, so the buses take under a
+quarter of them (estimate).
 
 Peak sorter and report
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +292,7 @@ packet once started always completes and the next search cannot overwrite it.
 The results stay in the core until the ring domain has taken its snapshot.
 
 The report must start within one block period of the last sample. We budget
-it as follows, for ten lanes (``COLUMNS`` = 5):
+it as follows, for twelve lanes (``COLUMNS`` = 4):
 
 =====================================================================  ===========
 Step                                                                   Core cycles
@@ -291,21 +300,23 @@ Step                                                                   Core cycl
 Last sample to the block request seen in the core                      11
 Offer to the sequencer and take back to the front end                  4
 Take to the first streamed sample                                      3
-Stream offset to the easternmost column                                5
+Stream offset to the easternmost column                                4
 Easternmost lane's first sample to ready again after the final block   1,120
-Ready chain to the sequencer                                           6
+Ready chain to the sequencer                                           5
 Sequencer wait before the merge                                        32
-Merge and header                                                       40
-Total                                                                  1,221
-Margin against the block period                                        177
+Merge and header                                                       80
+Total                                                                  1,259
+Margin against the block period                                        139
 =====================================================================  ===========
 
 The row of 1,120 cycles is a rule for the final block, made of the
 1,100-cycle sweep rule and 20 cycles for the loop tail. The lane's
-1,300-cycle ready rule serves throughput and would not fit here. The merge
-and the header together must take no more than 40 cycles. The sustained
-workload of the testbench measures the latency at the ports (``FIGURE
-report_latency_cycles``), with ``pk_ready`` held high.
+1,300-cycle ready rule serves throughput and would not fit here. The sorter
+shifts its lists out as one chain, so the merge takes about 80 cycles. The
+sustained workload of the testbench measures the latency at the ports
+(``FIGURE report_latency_cycles``), with ``pk_ready`` held high, and gave
+1,226 cycles (run 6), below the budget because the lanes finish their final
+block earlier than the 1,120-cycle rule allows.
 
 Ring node and commands
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -493,7 +504,7 @@ Memories
      - Size (um)
      - Area (mm2)
      - Pins
-   * - ``u_lane[i].u_bank``
+   * - ``g_column[c].g_lane[l].u_lane.u_bank``
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - 784.48 x 191.34
      - 0.150
@@ -548,27 +559,35 @@ same structure and uses it.
 Floorplan
 ---------
 
-The outline is 3.5:1, with its long edges north and south facing the
-neighbours, at 62% utilization. The figures below are for the planned ten
-lanes and about 3.6 mm2 of placed area (estimate), and they are derived again
-from the frozen design's area.
+Twelve banks do not fit two bank rows in a 3.5:1 outline, so the banks stand
+in three rows of four columns, and the lane logic sits in the two bands
+between the rows. The outline is 3.5:1, with its long edges north and south
+facing the neighbours, at 62% utilization. It is derived from the first
+synthesis at twelve lanes. The floorplan script adds the area that the scan
+swap adds to the synthesized cells, adds the macros, and snaps the result to
+the rows and sites:
 
 =====================================================  ================================
 Quantity                                               Value
 =====================================================  ================================
-Core area, 3.6 / 0.62                                  5.81 mm2
-Core outline, width = sqrt(5.81 x 3.5)                 about 4,510 x 1,290 um
-Column pitch, bank 784.48 and gap 40                   824.48 um
-Five columns, 4 x 824.48 + 784.48                      4,082 um
-East end, 4,510 - 4,082                                about 430 um
-Middle band, 1,290 - 2 x 191.34                        about 905 um
-Minimum width, five columns and about 70 um of pins    about 4,150 um
-Placed area at the minimum width                       about 3.05 mm2
+Synthesized cells                                      1.907 mm2
+Macros, 12 x 0.150 + 0.028                             1.829 mm2
+Core outline at 62% and 3.5:1, snapped                 4,807.68 x 1,375.92 um
+Bands, (1,375.92 - 3 x 191.34) / 2                     about 400 um each
+West end, on the site grid                             260 um (260.16)
+East end, at least                                     830 um
+Column pitch, (4,807.68 - 260.16 - 784.48 - 830) / 3   977.28 um, on the site grid
+Gaps between columns, 977.28 - 784.48                  192.80 um
+East end, as left over                                 831.20 um
+Least width, with gaps of 80 um                        about 4,468 um
 =====================================================  ================================
 
-The minimum width leaves the east end room for the 43 north pins of the peak
-link and ring output at about 1.5 um spacing. For another lane count the
-minimum width is 824.48 x ``COLUMNS`` - 40 + 70 um.
+The outline is wider than the least width, so its width comes from the area.
+For another lane count the least width is 260 + 864.48 x (``COLUMNS`` - 1) +
+784.48 + 830 um. Gaps of 80 um still leave 40 um of rows between the
+keep-outs for the buffers of the links that cross there. RTL freeze has not
+been declared, and the outline above is the one derived from the first
+synthesis. It is derived again from the frozen design's area.
 
 .. list-table::
    :header-rows: 1
@@ -577,60 +596,101 @@ minimum width is 824.48 x ``COLUMNS`` - 40 + 70 um.
    * - Region
      - Placement
    * - North bank row
-     - Banks of the odd lanes, orientation R0 (pins facing south), flush
-       with the north core edge
+     - Banks of lanes 3c, orientation R0 (pins facing south), flush with the
+       north core edge
    * - South bank row
-     - Banks of the even lanes, orientation MX (pins facing north), flush
-       with the south core edge
+     - Banks of lanes 3c+1, orientation MX (pins facing north), flush with
+       the south core edge
+   * - Middle bank row
+     - Banks of lanes 3c+2, centred on the core's horizontal centre line. MX
+       (pins facing north) in columns 0 and 2, R0 (pins facing south) in
+       columns 1 and 3
+   * - Bands
+     - The north band lies between the north and middle rows, the south band
+       between the middle and south rows. A lane's logic sits in the band
+       that its bank's pins face, which puts lanes 0, 2, 3, 6, 8 and 9 in the
+       north band and lanes 1, 4, 5, 7, 10 and 11 in the south band. Each
+       band holds its own copy of the broadcast stages (``g_band[0]`` north,
+       ``g_band[1]`` south)
    * - Columns
-     - Column c at x = c x 824.48 um from the west core edge
-   * - Middle band
-     - Each lane's logic in its half of its column, next to its bank's pins.
-       The broadcast stages and the clock trunk run along the centre line
-   * - West end of column 0
-     - Sample front end and code RAM, with the sample pins at the middle of
-       the west edge
+     - Column c at x = 260 + c x 977.28 um from the west core edge
+   * - Gaps
+     - 192.80 um between neighbouring columns, across all three bank rows.
+       They carry the north-south wiring (clock trunk and the links between
+       the bands)
+   * - West end
+     - 260 um wide and free of banks. The code RAM sits in its south-west
+       corner at the south row's height, flush with the west and south core
+       edges, MX (pins facing north). The sample front end sits in the south
+       band at the west end. The west end stays free at the middle row's
+       height, so the eastward buses can split into both bands there
    * - East end
-     - Sorter, sequencer, loader and report, extending into column 4's band.
-       The ring node spans the east end from south to north
-   * - Gap between columns 2 and 3
-     - ``clk`` and ``rst_n`` pins on the south edge
+     - 831.20 um wide and free of banks. It holds the sorter, sequencer,
+       loader, report link and ring node
 
-The banks block Metal1 to Metal4, and Metal5 runs east and west, so no
-signal crosses a bank row. Every broadcast and the sorter's input therefore
-stay in the middle band, and every north or south pin lies where there is no
-bank, at the east end or in the gap between columns 2 and 3. The pin table is
-in the integration notes (*Badgerhole-ACQ integration notes*, Pins).
+Each macro has a placement blockage over it and a keep-out of 20 um beside
+it and 10 um at its pin and far edges, and the rows are cut there. The banks
+block every signal layer from one band to the other, so every north or south
+pin lies where there is no bank, at the east end or in a gap between columns.
+The signal pins are on Metal2 on the north and south edges and on Metal3 on
+the west edge:
+
+================================================  =====  ===========================================
+Pins                                              Edge   Place
+================================================  =====  ===========================================
+``smp_*``                                         west   south band, within 25 um of its centre line
+``pk_*``, ``ring_out``                            north  east end
+``ring_in``, ``ring_clk``, ``ring_rst_n``,        south  east end
+``scan_*``, ``test_mode``
+``clk``, ``rst_n``                                south  gap between columns 1 and 2
+================================================  =====  ===========================================
+
+The positions and budgets are in the integration notes (*Badgerhole-ACQ
+integration notes*, Pins).
 
 Clock tree
 ~~~~~~~~~~
 
-The core centre (about x = 2,255 um) lies on column 2's banks, so ``clk``
-enters at the south gap between columns 2 and 3, about 200 um east of it. A
-buffered trunk runs north through the gap to the band's centre line and then
-east and west, with one tap per column and one at each end. The tree
-balances the unequal arms. Leaves are clusters of at most eight sinks, as
-the Liberty fanout limit requires. Each bank's clock pin hangs on its column
-tap above the leaf level, which gives it the early arrival of about 0.6 ns.
-Our clock report gives insertion delay, skew and the bank offset per column.
-The sample and ring clocks get small local trees at the west and east ends.
+The core centre (about x = 2,404 um) lies on column 2's banks, so ``clk`` and
+``rst_n`` enter on the south edge in the gap between columns 1 and 2, the gap
+nearest the centre, with its middle at about x = 2,118 um. A buffered trunk
+runs north through the gap into both bands, and in each band it runs east
+and west with one tap per column and one at each end. The tree balances the
+unequal arms. Leaves are clusters of at most eight sinks, as the Liberty
+fanout limit requires. Each bank's clock pin hangs on its column's tap in the
+band that its pins face, above the leaf level, which gives it the early
+arrival of about 0.6 ns. Our clock report gives insertion delay, skew and the
+bank offset per column. The sample and ring clocks get small local trees at
+the west and east ends.
+
+The core reset reaches about 19,300 registers. If its recovery path does not
+close with a buffered net, the reset is built like a clock tree.
 
 Power grid
 ~~~~~~~~~~
 
 The supplies are ``VDD`` and ``VSS``. The grid has Metal1 followpins on the
-rows, horizontal Metal5 straps across the whole core and over the banks, and
-vertical TopMetal1 straps, which are the block's supply pins. Nothing is
-drawn on TopMetal2. The Metal5 straps catch the banks' vertical Metal4 rails.
-A bank's ``VDD!`` rails reach only the 39 um at its pin edge, and its
-``VDDARRAY!`` rails the rest, so at least one ``VDD`` strap must cross each
-bank within that band. In both rows it faces the middle band. ``VDD!`` and
-``VDDARRAY!`` both connect to ``VDD``.
+rows and vertical TopMetal1 straps, 3.28 um wide with one strap of each net
+every 60 um, which are the block's supply pins. The rails reach TopMetal1
+through via stacks. Nothing is drawn on TopMetal2.
+
+Horizontal Metal5 straps (2.2 um wide at a 38 um pitch) are drawn only over
+the SRAMs, where they catch the macros' vertical Metal4 rails and drop to
+TopMetal1. There are none across the bands, because Metal5 straps there
+would run parallel to the Metal1 rails with no vertical layer between them,
+and the grid generator cannot join the two. ``VSS!`` runs over the macro's
+full height, ``VDD!`` only in the 38.8 um at its pin edge, and ``VDDARRAY!``
+above 45.5 um, so at least one ``VDD`` strap must cross each macro within the
+``VDD!`` band. Straps starting 8.9 um from the macro's edge put one there in
+either orientation and on both macro sizes. ``VDD!`` and ``VDDARRAY!`` both
+connect to ``VDD``.
 
 Static IR drop is checked with each rail fed only where the chip's TopMetal2
-straps will cross the TopMetal1 pins. The share of the drop and the assumed
-crossing pitch are stated in the integration notes (*Badgerhole-ACQ
-integration notes*, Supply).
+straps will cross the TopMetal1 pins. Of the 3% allowed in all, the block
+keeps its own drop to 2% per rail from those crossings to any cell, and the
+chip grid takes the other 1%. The SRAMs' Liberty views carry no internal
+power, so the drop near the macros is an estimate. The crossing pitch is in
+the integration notes (*Badgerhole-ACQ integration notes*, Supply).
 
 Test
 ----
@@ -639,13 +699,15 @@ Every flip-flop is a scan flop. The clock gates are ``sg13g2_slgcp_1``,
 instantiated through ``acq_clock_gate``, with the test enable on
 ``scan_en``, so every gated register shifts. The library keeps no latch
 outside the clock gates, so there are no lockup latches, and every chain
-stays inside one clock domain:
+stays inside one clock domain. The chains are stitched by location after the
+first global placement:
 
 =========  ===============  =====================================================
 Chains     Domain           Stitching
 =========  ===============  =====================================================
-6          ``clk``          by location, west to east, column by column, with
-                            the flops shared out evenly
+6          ``clk``          cut at equal register counts from one path that
+                            runs up one column and down the next from the
+                            west, and then through the east end
 1          ``smp_clk``      the sample front end
 1          ``ring_clk``     the ring node
 =========  ===============  =====================================================
@@ -689,11 +751,44 @@ from two- and three-input gates.
 Sizing at the first synthesis
 -----------------------------
 
-``LANES`` may lie between 6 and 12. The first synthesis counts cells by unit,
-and ``LANES`` is set to the value whose count comes nearest 115,000 cells.
-The two-row floorplan holds 6 to 10 lanes. Eleven or twelve lanes do not fit
+``LANES`` may lie between 6 and 12, and it is set to the value whose cell
+count comes nearest 115,000. The first synthesis ran at ten lanes and
+counted the cells by unit:
+
+=================  ============  ==========  =====================
+Unit               Logic cells   Registers   Note
+=================  ============  ==========  =====================
+``u_lane``         5,196-5,236   1,348       each of ten
+``u_sorter``       18,182        3,206       about 1,800 a lane
+``u_smp_front``    2,598         1,186
+``u_ring_node``    3,796         977
+``u_cfg``          802           117
+``u_seq``          857           201
+``u_code_feed``    318           81
+``u_report``       616           72
+top level          2,115         1,729       broadcast stages
+total              83,815                    standard cells
+=================  ============  ==========  =====================
+
+Each lane adds about 7,300 cells with its share of the sorter, so 115,000
+cells would take about 14 lanes, which is outside the range. Twelve lanes
+come nearest, and ``LANES`` is 12. The synthesis at twelve lanes gave:
+
+=======================  ===============================================
+Figure                   Value
+=======================  ===============================================
+Standard cells           98,602 (95,896 logic, 2,704 buffers, 2 ties)
+Registers                24,618
+Sorter                   21,469 cells
+Cell area                1.907 mm2
+SRAMs                    13 (12 banks and the code RAM), 1.829 mm2
+=======================  ===============================================
+
+A lane came out at about 5,200 cells, well below the 7,000 to 9,000 that
+were expected, because one adder tree serves I and Q on alternate cycles. The
+sorter came out above the expected 10,000 to 14,000. Twelve banks do not fit
 two bank rows in the 3.5:1 outline (six banks in a row need 4,907 um), so
-they would need a third, central bank row and a new review before layout.
-The outline is fixed at RTL freeze from the frozen design's area, at 62%
-utilization and 3.5:1, and joins the sign-off targets then. The run records
-give the cell counts and the choice.
+the floorplan has a third, central bank row. The outline is fixed at RTL
+freeze from the frozen design's area, at 62% utilization and 3.5:1, and joins
+the sign-off targets then. Until then it is the one derived above from the
+first synthesis.
