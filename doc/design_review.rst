@@ -59,7 +59,7 @@ are named by their testbench plusarg.
      - medium
      - The node answers busy while the previous command is crossing, and the
        interface specification gives the spacing that is never answered busy.
-     - ``+test=cmd_spacing``, back to back with retries and at the stated
+     - ``+test=code_busy``, back to back with retries and at the stated
        spacing with none busy
    * - R5
      - A core reset of 20 ns is shorter than a ring cycle and a two-flop
@@ -68,7 +68,7 @@ are named by their testbench plusarg.
      - medium
      - Each raw reset sets the other domains' flags asynchronously. A command
        pending at a core reset is dropped and recorded in ``STATUS``.
-     - ``+test=core_reset_cmd``, with a minimum-length core reset at each
+     - ``+test=core_reset_start``, with a minimum-length core reset at each
        cycle of a START, and the crossing check
    * - R6
      - With ``pk_ready`` low after word 5 of a report, a new START released
@@ -116,7 +116,7 @@ are named by their testbench plusarg.
      - high
      - The header and the result registers carry the number of the search's
        first block, and P + h refers to that block's first sample.
-     - ``+test=first_block``
+     - ``+test=review``
    * - C2
      - A reset flag rises at any time against the receiving clock. A pending
        command can be cleared while its drop is not recorded. RTL simulation
@@ -133,7 +133,7 @@ are named by their testbench plusarg.
      - high
      - A core reset sets ``CODE_WORDS`` to 0, and START is refused until the
        whole code has been loaded again.
-     - ``+test=code_lost``
+     - ``+test=review``
    * - C4
      - A core reset after seven words of a report cuts it short. The receiver
        takes the next header as word 8 and stays out of frame for every
@@ -149,7 +149,7 @@ are named by their testbench plusarg.
      - medium
      - The buffer is chosen at a block's first sample. With none free then,
        the whole block is dropped and counted.
-     - ``+test=drop_rule``
+     - ``+test=review``
    * - C6
      - A START request is high at a ring edge while ``rst_n`` is low for
        4 ns. The core leaves reset before the ring can withdraw the request
@@ -157,7 +157,7 @@ are named by their testbench plusarg.
      - medium
      - Every reset has a minimum length that covers the flags, the
        withdrawal of a pending request and the handshakes.
-     - ``+test=core_reset_cmd``, and ``+test=resets`` at the minimum length,
+     - ``+test=core_reset_start``, and ``+test=resets`` at the minimum length,
        alone and together
    * - T1
      - With 12 lanes in four columns, a 680 um east end and a column pitch
