@@ -28,7 +28,7 @@ $(SYNTH_DIR)/$(TOP).v: tools/synth.tcl tools/count_cells.py $(RTL_LIST) $(RTL_FI
 	/usr/bin/time -f "%e s, %M kB" -o $(SYNTH_DIR)/time.txt \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl top=$(TOP) lanes=$(LANES) files=$(RTL_LIST) \
 	        sdc=$(SYNTH_SDC) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	    || { rm -f $@; tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]|PROOF-001" $(SYNTH_DIR)/synth.log || true
 	python3 tools/count_cells.py $@ $(addprefix --lib ,$(SYNTH_LIBS)) --tsv $(SYNTH_DIR)/units.tsv > $(SYNTH_DIR)/units.txt
 	cat $(SYNTH_DIR)/units.txt $(SYNTH_DIR)/time.txt
