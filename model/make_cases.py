@@ -265,6 +265,10 @@ def tie_lanes_case(lane_count):
         lanes.append((freq_word(40000.0 + 9000.0 * lane), generator.randrange(4092)))
     for lane in (1, 4, lane_count - 1):
         lanes[lane] = (freq_word(signal_doppler), search_phase)
+    # Lane 10's window reaches the end of the code between the two blocks, so
+    # its second block start must be reduced modulo L once more.
+    if lane_count > 11:
+        lanes[10] = (lanes[10][0], len(code) - 20)
 
     phase_at_zero = (search_phase + 100 - first * model.BLOCK_SAMPLES) % len(code)
     blocks = synthesize(first + count, code, phase_at_zero, signal_doppler, 1.5, 1.5, seed=4005)

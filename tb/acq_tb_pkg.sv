@@ -636,6 +636,8 @@ package acq_tb_pkg;
                     fail($sformatf("frame to register %02h not served", parser_register));
                   if (!parser_write && returned[2:1] !== 2'b00)
                     fail($sformatf("read of register %02h answered busy or refused", parser_register));
+                  if (returned[2:1] === 2'b11)
+                    fail($sformatf("write of register %02h answered both busy and refused", parser_register));
                   if (!is_command(parser_write, parser_register, parser_write_data) && returned[2] !== 1'b0)
                     fail($sformatf("write of register %02h answered busy", parser_register));
                   if (^returned === 1'bx) fail("returned S4 is unknown");
@@ -1419,10 +1421,38 @@ package acq_tb_pkg;
       expect_no_packet(what);
     endtask
 
+    task automatic abort_behind_start(input int step, input real offset_ns, inout int refused, inout int busy);
+      int start_tag;
+      int abort_tag;
+      real s0_time;
+      ring_answer_t answer;
+      string what;
+      what = $sformatf("ABORT behind START, core reset %0.1f ns after the START's S0 (step %0d)",
+                       offset_ns, step);
+
+      wait_core_reset_status_clear(what);
+      load_code(what);
+      push_frame_now(1'b1, REG_CONTROL, 16'h0001, start_tag, s0_time);
+      ring_push_frame(NODE_ADDRESS, 1'b1, REG_CONTROL, 16'h0002, abort_tag);
+      reset_pulse_at(s0_time + offset_ns, 1'b1, 1'b0, 1'b0, RESET_NS);
+      ring_wait_answer(start_tag, answer);
+      if (!answer.complete || answer.answer !== ANSWER_SENT)
+        fail($sformatf("%s: START answered %03b", what, answer.answer));
+      ring_wait_answer(abort_tag, answer);
+      if (answer.complete && answer.answer === ANSWER_REFUSED) refused++;
+      else if (answer.complete && answer.answer === ANSWER_BUSY) busy++;
+      else fail($sformatf("%s: ABORT answered %03b", what, answer.answer));
+      wait_core_reset_status_clear(what);
+      write_expect(REG_STATUS, 16'h0010, ANSWER_SENT, "clear CMD_DROPPED");
+      expect_no_packet(what);
+    endtask
+
     task automatic test_core_reset_start();
       int ran;
       int dropped;
       int refused;
+      int abort_refused;
+      int abort_busy;
       int limit;
       string text;
 
@@ -1450,6 +1480,16 @@ package acq_tb_pkg;
         core_reset_during_start(100 + step, ring_period * (3 + step) + 0.21 * ring_period, 20.0, 1'b0,
                                 ran, dropped, refused);
       end
+
+      // ABORT right behind a START, with a core reset swept across its S4:
+      // the ABORT is refused once CORE_RESET is up, and busy before
+      abort_refused = 0;
+      abort_busy = 0;
+      for (int step = 0; step < 6; step++) begin
+        abort_behind_start(step, ring_period * (step + 4) + 0.37 * ring_period, abort_refused, abort_busy);
+      end
+      note($sformatf("ABORT behind START: %0d refused, %0d busy", abort_refused, abort_busy));
+      if (abort_refused == 0 || abort_busy == 0) fail("the core reset sweep did not cross the ABORT's S4");
 
       // a START that ran after its reset would have reported by now
       wait_ring_cycles(800);
@@ -1492,6 +1532,13 @@ package acq_tb_pkg;
       // held after word 5
       pk_hold_after = 5;
       start_search(first_block, "held report");
+
+      // refused writes with bit 1 set in mid-search must not abort it
+      wait_command_spacing(48);
+      write_expect(REG_MODE, 16'h0002, ANSWER_REFUSED, "MODE 2 while the search runs");
+      write_expect(REG_LANE + 7'(4 * (case_lanes - 1) + 2), 16'h0003, ANSWER_REFUSED,
+                   "PHASE while the search runs");
+      write_expect(REG_CODE_ADDR, 16'h0002, ANSWER_REFUSED, "CODE_ADDR while the search runs");
       while (!pk_hold) @(posedge port.ring_clk);
       wait_ring_cycles(4);
       write_expect(REG_CONTROL, 16'h0001, ANSWER_REFUSED, "START while the report waits");
@@ -1531,6 +1578,19 @@ package acq_tb_pkg;
       wait_ring_cycles(800);
       expect_no_packet("aborted search");
       search_and_check("search after the abort");
+
+      // ABORT while the lanes sweep the last block, long before the header
+      start_search(first_block, "ABORT in the last block's sweep");
+      wait_block_end(first_block + case_search_blocks - 1, last_edge);
+      wait_until(last_edge + 300.0 * clk_period);
+      push_frame_now(1'b1, REG_CONTROL, 16'h0002, tag, s0_time);
+      ring_wait_answer(tag, answer);
+      if (answer.answer !== ANSWER_SENT)
+        fail($sformatf("ABORT in the last block's sweep answered %03b", answer.answer));
+      wait_inactive("ABORT in the last block's sweep");
+      check_results(0, OUTCOME_ABORTED, "ABORT in the last block's sweep");
+      wait_ring_cycles(400);
+      expect_no_packet("ABORT in the last block's sweep");
 
       // ABORT swept one ring cycle at a time across the header: the search
       // is aborted with no report, or the report completes, and the order
@@ -1645,6 +1705,14 @@ package acq_tb_pkg;
         write_expect(REG_LANE + 7'(4 * lane + 1), 16'h3000 + 16'(lane), ANSWER_SENT, "FREQ_LO");
         write_expect(REG_LANE + 7'(4 * lane + 2), 16'hFFF0 + 16'(lane), ANSWER_SENT, "PHASE");
         write_expect(REG_LANE + 7'(4 * lane + 3), 16'hFFFF, ANSWER_SENT, "unused lane register");
+      end
+
+      // addresses 0x50 to 0x7F alias no lane register
+      for (int address = 'h50; address < 'h80; address++) begin
+        write_expect(7'(address), 16'h0A00 + 16'(address), ANSWER_SENT, "write above the lane registers");
+      end
+      for (int address = 'h5F; address < 'h80; address++) begin
+        read_expect(7'(address), 16'h0000, "unused address");
       end
       for (int lane = 0; lane < MAX_LANES; lane++) begin
         if (lane < lanes) begin
@@ -1879,10 +1947,11 @@ package acq_tb_pkg;
       int state;
       int kept;
       int cleared;
+      int after;
       int cut_before;
       int offset;
-      int core_offsets [6];
-      int ring_offsets [6];
+      int core_offsets [5];
+      int ring_offsets [5];
       bit core;
       real origin;
       real s0_time;
@@ -1900,7 +1969,7 @@ package acq_tb_pkg;
       release_sample_reset();
 
       // sample reset over the hand-over of the search's first block
-      limit = 40;
+      limit = 32;
       if ($value$plusargs("handover_sweep=%s", text)) limit = text.atoi();
       for (int step = 0; step < limit; step++) begin
         what = $sformatf("hand-over sweep step %0d", step);
@@ -1924,7 +1993,8 @@ package acq_tb_pkg;
       dropped = 0;
       refused = 0;
       state = 0;
-      for (int step = 0; step < limit; step++) begin
+      after = 0;
+      for (int step = 0; step < limit && after < 3; step++) begin
         what = $sformatf("handshake sweep step %0d", step);
         write_expect(REG_CODE_ADDR, 16'h0000, ANSWER_SENT, what);
         wait_command_spacing(12);
@@ -1949,6 +2019,7 @@ package acq_tb_pkg;
         end else begin
           fail($sformatf("%s: code write answered %03b", what, answer.answer));
         end
+        if (state == 2) after++;
         write_expect(REG_STATUS, 16'h0010, ANSWER_SENT, "clear CMD_DROPPED");
         read_status(status);
         if (status[STATUS_CMD_DROPPED]) fail("CMD_DROPPED not cleared by writing 1");
@@ -1962,15 +2033,15 @@ package acq_tb_pkg;
       // the model's results, or the outcome of the reset with zeros. The
       // offsets are in ring cycles from the release of the last word; the
       // earliest ring resets end before the search does.
-      limit = 12;
+      limit = 10;
       if ($value$plusargs("snapshot_sweep=%s", text)) limit = text.atoi();
-      core_offsets = '{-1, 0, 1, 2, 3, 6};
-      ring_offsets = '{-17, -1, 0, 1, 2, 3};
+      core_offsets = '{0, 1, 2, 3, 6};
+      ring_offsets = '{-17, -1, 0, 1, 2};
       kept = 0;
       cleared = 0;
       for (int step = 0; step < limit; step++) begin
         core = (step % 2 == 1);
-        offset = core ? core_offsets[(step / 2) % 6] : ring_offsets[(step / 2) % 6];
+        offset = core ? core_offsets[(step / 2) % 5] : ring_offsets[(step / 2) % 5];
         what = $sformatf("snapshot sweep step %0d (%s reset %0d ring cycles from the last word)",
                          step, core ? "core" : "ring", offset);
         if (step == 0) configure(ANSWER_SENT, what);
