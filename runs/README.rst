@@ -15,6 +15,7 @@ clocks before the clock tree. Area counts standard cells only.
 4   three-row, no anchors       12     placement     n/r       n/r       n/a       5         n/a    n/r
 5   three-row, anchored         12     placement     +0.375    0         n/a       57        n/a    2.265 mm2
 6   bench and mutants           12     RTL           n/a       n/a       n/a       n/a       n/a    n/a
+7   mutants, better tests       12     RTL           n/a       n/a       n/a       n/a       n/a    n/a
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 Synthesis slack (runs 1 and 2) is the synthesis tool's own report with
@@ -32,4 +33,4 @@ Records:
 - ``first_synthesis.rst``: runs 1 and 2, cell count by unit and the choice
   of ``LANES``.
 - ``placement.rst``: runs 3 to 5, the three-row floorplan and the anchors.
-- ``bench_mutants.rst``: run 6, the testbench and the mutation check.
+- ``bench_mutants.rst``: runs 6 and 7, the testbench and the mutation check.

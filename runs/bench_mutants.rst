@@ -27,7 +27,9 @@ Figure                                     Before   After
 Bench items passed                         15 / 16  16 / 16
 FIGURE blocks_dropped                      0        0
 FIGURE report_latency_cycles               1,226    1,226
-Mutants caught, overall draw of 30         22       see below
+Mutants caught, overall draw of 30         22       26 (87%)
+Mutants caught, control draw of 20         n/r      17 (85%)
+Mutation check time                        490 s    903-976 s
 =========================================  =======  =======
 
 The mutation check caught 22 of 30 in the overall draw (73%, 85% needed,
@@ -38,3 +40,28 @@ reset, the PHASE reduction state, the ring node's address decode for
 registers above 0x3F, the order of the refused and busy answers during a
 core reset, a stop in mid-sweep, a write that sets bit 1 of a register other
 than ``CONTROL``, and lane 11's configuration select.
+
+The bench then gained checks for the refused answer taking precedence over
+busy while the core is in reset, an ABORT right behind a START with a core
+reset, writes with bit 1 set to other registers during a search, writes and
+reads at 0x50 to 0x7F, an ABORT in the last block followed by a new search,
+and a lane whose window crosses the end of the code between its two blocks
+(the ``tielanes`` case). Two runs of the mutation check then caught 26 of 30
+overall and 17 of 20 in control logic, above both bars.
+
+These survivors remain and are open weaknesses of the bench:
+
+=========  ==================================================  ===============================================
+Survivor   Mutant                                              Why no run catches it
+=========  ==================================================  ===============================================
+2, 103     sorter insertion compare, bits 20 and 22            needs noncoherent sums above 2^20, which take
+                                                               thousands of blocks
+13         lane 3 bank data bit 18 stuck at 0                  needs a noncoherent sum of 2^18 in lane 3,
+                                                               about 256 blocks, over the bench's time budget
+4          sample front end ``load`` stuck at 1 for the dump   not analysed yet
+           flag
+17         lane 11 sample counter without reset                not analysed yet; a reset in mid-stream of a
+                                                               block to lane 11 should show it
+102        lane 2 pipeline not cleared on ``go`` or ``stop``   not analysed yet
+111        lane 11 PHASE select inverted                       not analysed yet
+=========  ==================================================  ===============================================
