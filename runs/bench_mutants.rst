@@ -54,14 +54,15 @@ These survivors remain and are open weaknesses of the bench:
 =========  ==================================================  ===============================================
 Survivor   Mutant                                              Why no run catches it
 =========  ==================================================  ===============================================
-2, 103     sorter insertion compare, bits 20 and 22            needs noncoherent sums above 2^20, which take
-                                                               thousands of blocks
-13         lane 3 bank data bit 18 stuck at 0                  needs a noncoherent sum of 2^18 in lane 3,
-                                                               about 256 blocks, over the bench's time budget
-4          sample front end ``load`` stuck at 1 for the dump   not analysed yet
-           flag
-17         lane 11 sample counter without reset                not analysed yet; a reset in mid-stream of a
-                                                               block to lane 11 should show it
-102        lane 2 pipeline not cleared on ``go`` or ``stop``   not analysed yet
-111        lane 11 PHASE select inverted                       not analysed yet
+2          sorter insertion compare, bit 22 of one entry       shows only when one lane holds seven of the
+                                                               eight peaks; no case has one lane that strong
+13         lane 3 bank data bit 18 stuck at 0                  a stored sum of 2^18 needs about 182 dumps, some
+                                                               7 to 10 s of simulation, over the time budget
+4          sample front end ``load`` stuck at 1 for the dump   by reading the RTL no effect at the ports: lanes
+           flag                                                copy the flag only at the first streamed sample
+17         lane 11 sample counter without reset                by reading the RTL no effect at the ports: the
+                                                               counter is loaded before it is read; the proof
+                                                               did not finish in time
+102, 103,  control draw: lane 2 pipeline clear, sorter         not analysed, since the control bar was met
+111        compare bit 20, lane 11 PHASE select
 =========  ==================================================  ===============================================
