@@ -9,15 +9,36 @@ include kit/kit.mk
 include tools/synth.mk
 include tools/flow.mk
 include tools/xcheck.mk
+include tools/scan_flush.mk
 
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
-.PHONY: floorplan place check-floorplan picture early ci signoff
+.PHONY: floorplan place cts global-route route eco final gds check-floorplan picture early ci signoff
 
 floorplan: $(ACQ_BUILD)/2_floorplan.odb
 
 place: $(ACQ_BUILD)/3_place.odb
+
+cts: $(ACQ_BUILD)/4_cts.odb
+
+global-route: $(ACQ_BUILD)/5_1_grt.odb
+
+route: $(ACQ_BUILD)/5_2_route.odb
+
+eco: $(ACQ_BUILD)/5_3_eco.odb
+
+final: $(ACQ_BUILD)/6_final.def
+
+gds: $(ACQ_BUILD)/6_final.gds
+
+# The GDS merge runs in KLayout's Python module
+KLAYOUT_PYTHON ?= python3
+ACQ_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+$(ACQ_BUILD)/6_final.gds: $(ACQ_BUILD)/6_final.def flow/stream.py
+	$(KLAYOUT_PYTHON) flow/stream.py --def $< --top acq $(addprefix --macro ,$(ACQ_MACROS)) --out $(ACQ_BUILD)/6_final_part.gds
+	mv $(ACQ_BUILD)/6_final_part.gds $@
 
 # Floorplan and scan targets, held on the placed layout
 check-floorplan: $(ACQ_BUILD)/3_place.def

@@ -30,9 +30,9 @@ foreach line [split [read $list_file] "\n"] {
 close $list_file
 set_dont_use $dont_use_cells
 
-# Wire estimates from the technology LEF's layer values
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+# Wire estimates from the platform's layer values, which are matched to its extraction rules. The
+# technology LEF's own values read the east end's long routes about 2 ns short of the extraction.
+source $platform/setRC.tcl
 
 # Metal1 carries the rails and cell pins, so routing starts on Metal2.
 # TopMetal1 holds the block's grid and TopMetal2 belongs to the chip.

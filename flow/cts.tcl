@@ -1,0 +1,192 @@
+# Clock trees, balanced by the tree builder from each clock pin, with the memories hung above the leaves
+
+source [file join [file dirname [info script]] setup.tcl]
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc new_buffer {name master x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set db [ord::get_db]
+set clock_net [$block findNet clk]
+
+# Memory clock pins
+# The banks and the code RAM come off the core clock before the tree is built, so that the tree
+# builder does not balance them with the registers. They are hung back on after it, above the leaves.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  if {[$pin getNet] ne $clock_net} {
+    error "[$inst getName] A_CLK is not on clk"
+  }
+  $pin disconnect
+  lappend memory_pins $pin
+}
+puts "Memory clock pins taken off clk: [llength $memory_pins]"
+
+# Trees
+# The core clock's tree grows from the clk pin in the clock gap, and the tree builder balances its
+# arms and the gated branches. Leaves drive eight sinks at most, as the Liberty fanout limit of 8
+# binds clock nets too.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -max_skew 0.1
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Memories above the leaves
+# Each memory's clock pin gets a buffer of its own beside the pin, fed from the level of the tree
+# that reaches its read register's leaf about 0.6 ns earlier at the slow corner, less the buffer's
+# own delay. The read path from the memory is the longest in the design, and the early clock pays
+# for it and for most of the memory's input hold.
+set memory_offset 0.6
+set memory_buffer_delay 0.12
+
+proc clock_driver {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      return $driver
+    }
+  }
+  return ""
+}
+
+proc arrival {iterm} {
+  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+set memory_report {}
+foreach pin $memory_pins {
+  set inst [$pin getInst]
+  set read_register ""
+  foreach data_pin [$inst getITerms] {
+    if {[string match "A_DOUT*" [[$data_pin getMTerm] getName]] && [$data_pin getNet] ne "NULL"} {
+      foreach load [[$data_pin getNet] getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $inst && [[$load getInst] findITerm CLK] ne "NULL"} {
+          set read_register [$load getInst]
+          break
+        }
+      }
+    }
+    if {$read_register ne ""} break
+  }
+  # The code RAM's read data passes a mux first, so any register of the unit that owns the memory
+  # stands in for its read register there.
+  if {$read_register eq ""} {
+    set owner [join [lrange [split [$inst getName] .] 0 end-2] .]
+    foreach candidate [$block getInsts] {
+      if {[string first "$owner." [$candidate getName]] == 0 && [$candidate findITerm CLK] ne "NULL"
+          && ![[$candidate getMaster] isBlock]} {
+        set read_register $candidate
+        break
+      }
+    }
+  }
+  if {$read_register eq ""} {
+    error "no read register found for [$inst getName]"
+  }
+
+  # Walk up the tree from the register's clock pin, and take the level nearest the aim
+  set leaf [$read_register findITerm CLK]
+  set register_arrival [arrival $leaf]
+  set aim [expr {$register_arrival - $memory_offset - $memory_buffer_delay}]
+  set best ""
+  set sink $leaf
+  while {[set driver [clock_driver $sink]] ne ""} {
+    set master [[$driver getInst] getMaster]
+    if {[$master getName] eq "sg13g2_slgcp_1"} {
+      # Levels below a clock gate would gate the memory's clock too
+      set best ""
+      set sink [[$driver getInst] findITerm CLK]
+      continue
+    }
+    if {![string match "sg13g2_buf_*" [$master getName]]} break
+    # The memory's buffer must leave the level within the fanout limit of 8
+    set level_arrival [arrival $driver]
+    set loads [expr {[llength [[$driver getNet] getITerms]] - 1}]
+    if {$loads < 8 && ($best eq "" || abs($level_arrival - $aim) < abs([lindex $best 1] - $aim))} {
+      set best [list $driver $level_arrival]
+    }
+    set sink [[$driver getInst] findITerm A]
+  }
+  if {$best eq ""} {
+    error "no clock tree level found above [$read_register getName]"
+  }
+  lassign $best driver level_arrival
+
+  set box [$inst getBBox]
+  lassign [$pin getAvgXY] found x y
+  set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - 12 * $dbu : [$box yMax] + 12 * $dbu}]
+  set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
+  set buffer [new_buffer clock_memory_$name sg13g2_buf_8 [um $x] [um $y]]
+  set net [new_net clock_memory_$name]
+  [$buffer findITerm A] connect [$driver getNet]
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  lappend memory_report [list [$inst getName] [[$driver getNet] getName] $register_arrival $level_arrival]
+}
+foreach line $memory_report {
+  puts [format "  %-48s on %-28s register at %.3f, level at %.3f ns" {*}$line]
+}
+
+# Timing with the tree built
+# The port budgets follow the tree, so the constraints are read again now that it stands.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+puts "Before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "After repair"
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_check_types -violators -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {slew capacitance fanout} \
+  > $::env(REPORTS_DIR)/4_cts_setup.rpt
+report_checks -path_delay min -corner fast -fields {slew capacitance fanout} \
+  > $::env(REPORTS_DIR)/4_cts_hold.rpt
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def
