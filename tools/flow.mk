@@ -19,11 +19,49 @@ PNR_ENV = DESIGN_NAME=acq \
 
 PNR_RUN = $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init
 
-$(ACQ_BUILD)/2_floorplan.odb $(ACQ_BUILD)/2_floorplan.def &: $(ACQ_NETLIST) $(ACQ_SDC) $(wildcard $(dir $(ACQ_SDC))*.sdc) kit/dont_use.txt \
-    flow/views.tcl flow/setup.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl
+# A stage runs again when the content of its inputs changes, not their dates. Each stage depends on
+# a stamp with the checksums of its inputs, which is rewritten only when they differ, so a fresh
+# checkout over a kept build folder redoes nothing that is still valid.
+STAMPS = $(ACQ_BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+define content_stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+PNR_COMMON = kit/dont_use.txt flow/views.tcl flow/setup.tcl $(ACQ_SDC) $(wildcard $(dir $(ACQ_SDC))*.sdc)
+
+$(eval $(call content_stamp,floorplan,$(ACQ_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl))
+$(eval $(call content_stamp,place,$(ACQ_BUILD)/2_floorplan.odb $(PNR_COMMON) $(ACQ_RTL_LIST) flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call content_stamp,cts,$(ACQ_BUILD)/3_place.odb $(PNR_COMMON) flow/cts.tcl))
+$(eval $(call content_stamp,grt,$(ACQ_BUILD)/4_cts.odb $(PNR_COMMON) flow/global_route.tcl))
+$(eval $(call content_stamp,route,$(ACQ_BUILD)/5_1_grt.odb $(PNR_COMMON) flow/detail_route.tcl))
+$(eval $(call content_stamp,eco,$(ACQ_BUILD)/5_2_route.odb $(PNR_COMMON) flow/eco.tcl))
+$(eval $(call content_stamp,final,$(ACQ_BUILD)/5_3_eco.odb $(PNR_COMMON) flow/final.tcl))
+
+$(ACQ_BUILD)/2_floorplan.odb $(ACQ_BUILD)/2_floorplan.def &: $(STAMPS)/floorplan.sha
 	mkdir -p $(ACQ_BUILD)/logs $(ACQ_BUILD)/reports
 	$(PNR_ENV) $(PNR_RUN) -log $(ACQ_BUILD)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
 
-$(ACQ_BUILD)/3_place.odb $(ACQ_BUILD)/3_place.def $(ACQ_BUILD)/scan_chains.txt &: $(ACQ_BUILD)/2_floorplan.odb \
-    $(ACQ_RTL_LIST) flow/place.tcl flow/scan_stitch.tcl
-	$(PNR_ENV) INPUT_DB=$< $(PNR_RUN) -log $(ACQ_BUILD)/logs/3_place.log flow/place.tcl > /dev/null
+$(ACQ_BUILD)/3_place.odb $(ACQ_BUILD)/3_place.def $(ACQ_BUILD)/scan_chains.txt &: $(STAMPS)/place.sha
+	$(PNR_ENV) INPUT_DB=$(ACQ_BUILD)/2_floorplan.odb $(PNR_RUN) -log $(ACQ_BUILD)/logs/3_place.log flow/place.tcl > /dev/null
+
+$(ACQ_BUILD)/4_cts.odb $(ACQ_BUILD)/4_cts.def &: $(STAMPS)/cts.sha
+	$(PNR_ENV) INPUT_DB=$(ACQ_BUILD)/3_place.odb $(PNR_RUN) -log $(ACQ_BUILD)/logs/4_cts.log flow/cts.tcl > /dev/null
+
+$(ACQ_BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(PNR_ENV) INPUT_DB=$(ACQ_BUILD)/4_cts.odb $(PNR_RUN) -log $(ACQ_BUILD)/logs/5_1_grt.log flow/global_route.tcl > /dev/null
+
+$(ACQ_BUILD)/5_2_route.odb $(ACQ_BUILD)/5_2_route.def &: $(STAMPS)/route.sha
+	$(PNR_ENV) INPUT_DB=$(ACQ_BUILD)/5_1_grt.odb $(PNR_RUN) -log $(ACQ_BUILD)/logs/5_2_route.log flow/detail_route.tcl > /dev/null
+
+$(ACQ_BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
+	$(PNR_ENV) INPUT_DB=$(ACQ_BUILD)/5_2_route.odb $(PNR_RUN) -log $(ACQ_BUILD)/logs/5_3_eco.log flow/eco.tcl > /dev/null
+
+$(ACQ_BUILD)/6_final.odb $(ACQ_BUILD)/6_final.def $(ACQ_BUILD)/6_final.v &: $(STAMPS)/final.sha
+	$(PNR_ENV) INPUT_DB=$(ACQ_BUILD)/5_3_eco.odb $(PNR_RUN) -log $(ACQ_BUILD)/logs/6_final.log flow/final.tcl > /dev/null

@@ -22,8 +22,16 @@ $(SYNTH_DIR)/lanes.txt: synth-settings
 	@mkdir -p $(@D)
 	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
-$(SYNTH_DIR)/$(TOP).v: tools/synth.tcl tools/count_cells.py $(RTL_LIST) $(RTL_FILES) \
-                       $(wildcard constraints/*.sdc) kit/dont_use.txt $(SYNTH_DIR)/lanes.txt
+# Synthesis runs again when the content of its inputs changes, not their dates
+SYNTH_INPUTS = tools/synth.tcl tools/count_cells.py $(RTL_LIST) $(RTL_FILES) \
+               $(wildcard constraints/*.sdc) kit/dont_use.txt $(SYNTH_DIR)/lanes.txt
+
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $@
 	/usr/bin/time -f "%e s, %M kB" -o $(SYNTH_DIR)/time.txt \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl top=$(TOP) lanes=$(LANES) files=$(RTL_LIST) \
