@@ -277,6 +277,42 @@ def tie_lanes_case(lane_count):
     return case
 
 
+def word_ends_case(lane_count):
+    # Each block start sits 11 to 13 samples before the end of a code word (15 to 17 in the fourth
+    # column, whose words come back later), so the lane fills its window across a word boundary
+    # while the next word is still on its way. The middle lane of each column of three uses the
+    # last, partial word of the code instead of a whole one.
+    mode = model.MODE_GPS
+    code_words = code_image(gps_ca_code(5), pad=1)
+    code = model.code_samples(mode, code_words)
+    length = len(code)
+    samples_per_word = 16 * model.SAMPLES_PER_CHIP[mode]
+    last_word_start = (model.CODE_CHIPS[mode] // 16) * samples_per_word
+    last_word_samples = length - last_word_start
+    first = 1
+
+    lanes = []
+    for lane in range(lane_count):
+        column = lane // 3
+        before_end = 11 + (lane % 3) + (4 if column == 3 else 0)
+        if lane % 3 == 1:
+            phase = last_word_start + last_word_samples - before_end
+        else:
+            phase = samples_per_word * (5 + 4 * lane) + samples_per_word - before_end
+        lanes.append((freq_word(-5500.0 + 1000.0 * lane), phase))
+
+    signal_lane = 3
+    signal_doppler = -5500.0 + 1000.0 * signal_lane + 300.0
+    phase_at_search = (lanes[signal_lane][1] + 137) % length
+    phase_at_zero = (phase_at_search - first * model.BLOCK_SAMPLES) % length
+    blocks = synthesize(first + 1, code, phase_at_zero, signal_doppler, 2.0, 1.5, seed=6006)
+    # One block holds only 11 chips, so other windows can match as well as the signal's and no
+    # true peak is asserted
+    case = Case("word_ends", mode, 0, 0, first, lanes, code_words, blocks)
+    case.notes.append("block starts 11 to 17 samples before a word end; pad bits of the last code word set")
+    return case
+
+
 def overrun_case(lane_count):
     # The workload search with a sample on every smp_clk cycle. Blocks then arrive
     # about every 350 core cycles against about 1,100 per block in the lanes, so
@@ -298,6 +334,7 @@ def build_cases(lane_count):
         ties_case(lane_count),
         tie_lanes_case(lane_count),
         overrun_case(lane_count),
+        word_ends_case(lane_count),
     ]
 
 

@@ -23,7 +23,7 @@ module acq_tb;
     .ring_in(port.ring_in),
     .ring_out(port.ring_out),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(port.test_mode),
     .scan_in(8'h00),
     .scan_out(port.scan_out)
   );

@@ -16,6 +16,7 @@ interface acq_tb_if;
   logic ring_rst_n = 1'b1;
   logic [8:0] ring_in = 9'h000;
   logic [8:0] ring_out;
+  logic test_mode = 1'b0;
   logic [7:0] scan_out;
 
   // clock grids; a clock that is not running stays low

@@ -114,6 +114,7 @@ package acq_tb_pkg;
     longint core_cycle = 0;
     longint ring_negedges = 0;
     int ring_edges = 0;
+    int ring_dead_edges = 2;
     int smp_edges = 0;
     real core_reset_fall = 0.0;
     real ring_reset_fall = 0.0;
@@ -557,7 +558,7 @@ package acq_tb_pkg;
       forever begin
         @(posedge port.ring_clk);
         slot = int'(ring_negedges % 8);
-        history_taken[slot] = port.ring_rst_n && ring_edges >= 2;
+        history_taken[slot] = port.ring_rst_n && ring_edges >= ring_dead_edges;
         if (history_tag[slot] >= 0 && history_position[slot] == 3) begin
           tag_s3_samples[history_tag[slot]] = smp_taken;
         end
@@ -1091,13 +1092,16 @@ package acq_tb_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
-    // wrap: the code window crosses the end of each code (R2)
+    // wrap: the code window crosses the end of each code (R2), and a window
+    // fill crosses a word end while the next word is still on its way
 
     task automatic test_wrap();
+      string names [4];
       string name;
       real started;
-      for (int code = 0; code < 3; code++) begin
-        name = (code == 0) ? "wrap_gps" : (code == 1) ? "wrap_b1i" : "wrap_e1";
+      names = '{"wrap_gps", "word_ends", "wrap_b1i", "wrap_e1"};
+      foreach (names[code]) begin
+        name = names[code];
         smp_on = 1'b0;
         enter_resets(1'b0, 1'b1, 1'b0, started);
         setup_case(name, name);
@@ -1664,6 +1668,105 @@ package acq_tb_pkg;
       setup_case("tielanes", "after the overrun");
       smp_base = smp_taken / BLOCK + 1;
       search_and_check("after the overrun");
+
+      // sample reset against the copy of the first block out of order
+      load_case("overrun");
+      configure(ANSWER_SENT, "overrun race");
+      overrun_race();
+
+      load_case("tielanes");
+      configure(ANSWER_SENT, "after the overrun race");
+      smp_base = case_first;
+      smp_spacing = case_spacing;
+      smp_on = 1'b1;
+      search_and_check("after the overrun race");
+    endtask
+
+    // One search of the overrun case that starts in block 0 at the nominal rate,
+    // with samples on every smp_clk cycle once block 0 is in. A sample reset
+    // follows the last sample of block 0 by the given core cycles, unless the
+    // delay is negative. Returns the outcome and how long after that sample
+    // ACTIVE was seen low.
+    task automatic overrun_race_step(input longint delay, output int outcome, output longint ended);
+      longint first_block;
+      real last_edge;
+      real started;
+      string what;
+      logic [15:0] result_status;
+      what = (delay < 0) ? "overrun race with no sample reset"
+                         : $sformatf("sample reset %0d core cycles after block 0", delay);
+
+      smp_on = 1'b0;
+      enter_resets(1'b0, 1'b1, 1'b0, started);
+      wait_until(started + RESET_NS);
+      smp_base = 0;
+      smp_spacing = 4;
+      smp_on = 1'b1;
+      release_sample_reset();
+      start_search(first_block, what);
+      if (first_block != 0) fail({"bench: ", what, " did not start in block 0"});
+      wait_block_end(first_block, last_edge);
+      smp_spacing = 1;
+
+      if (delay >= 0) begin
+        wait_until(clear_of_edges(last_edge + (delay + 0.5) * clk_period));
+        port.smp_rst_n = 1'b0;
+        smp_on = 1'b0;
+        wait_until($realtime + RESET_NS);
+        release_sample_reset();
+      end
+      wait_status_bit(STATUS_ACTIVE, 1'b0, 200, what);
+      ended = longint'(($realtime - last_edge) / clk_period);
+      ring_read(REG_RESULTS, result_status);
+      outcome = int'(result_status[2:0]);
+      if (delay < 0 && outcome != OUTCOME_OVERRUN)
+        fail($sformatf("%s: OUTCOME %0d", what, outcome));
+      if (delay >= 0 && !(outcome inside {OUTCOME_SMP_RESET, OUTCOME_OVERRUN}))
+        fail($sformatf("%s: OUTCOME %0d", what, outcome));
+      check_results(0, outcome, what);
+      expect_no_packet(what);
+      smp_on = 1'b0;
+    endtask
+
+    // The outcome is SMP_RESET for a reset long before any block can drop and
+    // OVERRUN for one after the search has ended. The bench bisects between
+    // the two down to one core cycle, so that the last steps put the reset
+    // right at the copy of the block out of order.
+    task automatic overrun_race();
+      int outcome;
+      longint ended;
+      longint unused;
+      longint low;
+      longint high;
+      longint middle;
+      int steps;
+
+      overrun_race_step(-1, outcome, ended);
+      high = ended;
+      low = (high > 256) ? high - 256 : 0;
+      overrun_race_step(high, outcome, unused);
+      if (outcome != OUTCOME_OVERRUN)
+        fail($sformatf("sample reset %0d core cycles after block 0, once the search had ended: OUTCOME %0d",
+                       high, outcome));
+      overrun_race_step(low, outcome, unused);
+      if (outcome != OUTCOME_SMP_RESET) begin
+        high = low;
+        low = 0;
+        overrun_race_step(low, outcome, unused);
+        if (outcome != OUTCOME_SMP_RESET)
+          fail($sformatf("sample reset at the end of block 0: OUTCOME %0d", outcome));
+      end
+
+      steps = 0;
+      while (high - low > 1 && steps < 12) begin
+        middle = (low + high) / 2;
+        overrun_race_step(middle, outcome, unused);
+        if (outcome == OUTCOME_SMP_RESET) low = middle;
+        else high = middle;
+        steps++;
+      end
+      note($sformatf("overrun race: SMP_RESET at %0d, OVERRUN at %0d core cycles after block 0", low, high));
+      if (high - low > 1) fail("overrun race did not close in on the copy of the block out of order");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1865,6 +1968,34 @@ package acq_tb_pkg;
       read_expect(REG_CODE_WORDS, 16'h0000, "CODE_WORDS after the ring reset");
       write_expect(REG_MODE, 16'h0001, ANSWER_REFUSED, "MODE while the search runs on");
       finish_search(first_block, "ring reset in mid-search");
+
+      test_mode_ring_reset();
+    endtask
+
+    // In test mode the reset synchronizers are bypassed, so a frame whose S0
+    // meets the first ring edge after a ring reset is taken. test_mode moves
+    // only inside a ring reset, where both inputs of every reset select agree.
+    task automatic test_mode_ring_reset();
+      int tag;
+      real started;
+      ring_answer_t answer;
+
+      enter_resets(1'b0, 1'b0, 1'b1, started);
+      port.test_mode = 1'b1;
+      ring_dead_edges = 0;
+      wait_until(started + RESET_NS);
+      release_after_edge(1'b0, 1'b0, 1'b1);
+      ring_push_frame(NODE_ADDRESS, 1'b1, REG_COH_M1, 16'h0033, tag);
+      ring_wait_answer(tag, answer);
+      if (!answer.complete || answer.answer !== ANSWER_SENT)
+        fail($sformatf("frame at the first ring edge after a ring reset in test mode answered %03b", answer.answer));
+      read_expect(REG_COH_M1, 16'h0033, "frame at the first ring edge after a ring reset in test mode");
+
+      enter_resets(1'b0, 1'b0, 1'b1, started);
+      port.test_mode = 1'b0;
+      ring_dead_edges = 2;
+      ring_reset_then_frame(1, REG_COH_M1, 16'h0044);
+      read_expect(REG_COH_M1, 16'h0000, "frame at the first ring edge after test mode ends");
     endtask
 
     // ---------------------------------------------------------------------------
