@@ -13,7 +13,7 @@ import make_cases
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
-CASE_NAMES = ("workload", "wrap_gps", "wrap_b1i", "wrap_e1", "ties", "tielanes", "overrun")
+CASE_NAMES = ("workload", "wrap_gps", "wrap_b1i", "wrap_e1", "word_ends", "ties", "tielanes", "overrun")
 
 
 def constant_blocks(count, sample_i, sample_q):
