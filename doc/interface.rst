@@ -277,7 +277,10 @@ A search ends in one of these ways, at the first that happens:
 - a block number other than the previous plus one is copied (``OVERRUN``);
   no report is sent,
 - the sample reset status rises in the core before the header is presented
-  (``SMP_RESET``); no report is sent,
+  (``SMP_RESET``); no report is sent. A sample reset restarts the block
+  numbers, so the block that it cuts short can reach the core out of order
+  ahead of the status. The status therefore still wins when it rises within
+  four core cycles after an out-of-order block was copied,
 - a ring reset during the configuration copy (``TORN``); no report is sent,
 - a core reset (``CORE_RESET``), recorded by the ring domain.
 
