@@ -47,9 +47,9 @@ check-floorplan: $(ACQ_BUILD)/3_place.def
 	  || { grep -v "ODB-" $(ACQ_BUILD)/reports/check_floorplan.log; exit 1; }
 	grep -v "ODB-" $(ACQ_BUILD)/reports/check_floorplan.log
 
-picture: $(ACQ_BUILD)/3_place.png
+picture: $(ACQ_BUILD)/6_final.png
 
-$(ACQ_BUILD)/3_place.png: $(ACQ_BUILD)/3_place.def flow/picture.tcl flow/views.tcl
+$(ACQ_BUILD)/%.png: $(ACQ_BUILD)/%.def flow/picture.tcl flow/views.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > /dev/null
 
 # Constraints against the limits, on the placed layout

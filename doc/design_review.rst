@@ -9,7 +9,10 @@ recomputed its budgets, and reported only faults that they could show with a
 failing case. Findings R1 to R9 come from that pass. A second pass worked six
 more cases (C1 to C6) through the plan by reading it. When the first synthesis set ``LANES`` to 12, the changed floorplan (three
 bank rows) was reviewed again by a reviewer who had only the requirements
-and the changed plan, which gave T1 to T6. Every finding was fixed
+and the changed plan, which gave T1 to T6. The clock tree changed at the
+first full layout (the tree builder now balances the whole core clock tree
+from the pin), and that change was reviewed the same way, which gave K1 to
+K3. Every finding was fixed
 in the plan or settled in the interface specification (*Badgerhole-ACQ
 interface*), and each is covered by the test or run in its last column. Tests
 are named by their testbench plusarg.
@@ -210,3 +213,30 @@ are named by their testbench plusarg.
        stage per column in each band. The remaining long links (block offer
        and take, ready, code writes) are registered at both ends.
      - Placed and routed timing of those links
+   * - K1
+     - The memory's clock level was aimed at its read register alone, but
+       input hold is checked from the 76 registers that drive each bank.
+       With a common point one level above, an input register 0.28 ns early
+       leaves an offset of about 0.28 ns, so each input needs three delay
+       cells and the SRAM inputs' 1% hold budget is missed.
+     - medium
+     - The level is aimed at the earliest of the read register and every
+       register behind the memory's inputs, through buffers.
+     - Memory offsets in the clock tree stage's log, and the SRAM-input line
+       of the hold-cell check
+   * - K2
+     - The offset was never measured after the memory's buffer was added.
+       The script took the nearest level without a tolerance, so a buffer
+       and wire slower than the 0.12 ns allowed left the offset short
+       unseen (lane 2 read 0.42 ns at the slow corner).
+     - medium
+     - After the buffers are in, the stage times each memory's least lead
+       at both corners, moves a memory short of 0.45 ns one level up, and
+       stops the run if any lies outside 0.45 to 1.0 ns at the slow corner.
+     - Clock tree stage, and the clock report among the project's checks
+   * - K3
+     - The buffer of a memory in R0 was put 12 um below the macro, so its
+       top edge lay inside the 10 um keep-out and the legalizer moved it.
+     - low
+     - The buffer goes one row outside the keep-out at the pin edge.
+     - check_placement in the clock tree stage

@@ -653,15 +653,31 @@ Clock tree
 
 The core centre (about x = 2,404 um) lies on column 2's banks, so ``clk`` and
 ``rst_n`` enter on the south edge in the gap between columns 1 and 2, the gap
-nearest the centre, with its middle at about x = 2,118 um. A buffered trunk
-runs north through the gap into both bands, and in each band it runs east
-and west with one tap per column and one at each end. The tree balances the
-unequal arms. Leaves are clusters of at most eight sinks, as the Liberty
-fanout limit requires. Each bank's clock pin hangs on its column's tap in the
-band that its pins face, above the leaf level, which gives it the early
-arrival of about 0.6 ns. Our clock report gives insertion delay, skew and the
-bank offset per column. The sample and ring clocks get small local trees at
-the west and east ends.
+nearest the centre, with its middle at about x = 2,118 um. The tree builder
+grows the ``clk`` tree from that pin and balances every branch, those behind
+the clock gates included. Leaves are clusters of at most eight sinks within
+60 um, as the Liberty fanout limit of 8 requires, and the skew limit given to
+the builder is 100 ps.
+
+The memories are taken off the clock before the tree is built, so that the
+builder does not balance them with the registers. After it, each memory's
+clock pin gets a buffer of its own beside the pin, fed from the level of the
+tree that reaches the memory's read register about 0.6 ns earlier at the
+slow corner, counting 0.12 ns for that buffer. A level below a clock gate is
+never used, and a level keeps its fanout within 8. For a bank the read
+register is the one on its read data, and for the code RAM, whose read data
+passes a mux first, a register of the code feed stands in. Our clock report
+gives insertion delay, skew and the memory offset per column at both corners.
+
+We first drew the trunk by hand, with a tap per column and at each end in
+both bands, and gave the builder only the tap nets and the gated nets. It
+then built a separate tree under each, which it did not balance: the taps
+arrived 0.49 to 0.79 ns after the root, the gated branches up to 1.03 ns, and
+the core clock's registers spread over 1.34 ns. Hold repair then took 7,066
+cells, over the 2% area limit. The tree from the pin spreads the registers
+over 0.28 ns and needed about 2,400 hold cells. The runs are in
+*Badgerhole-ACQ runs*, clock tree. The sample and ring clocks get small
+trees of their own from their pins at the west and east ends.
 
 The core reset reaches about 19,300 registers. If its recovery path does not
 close with a buffered net, the reset is built like a clock tree.

@@ -83,6 +83,8 @@ proc arrival {iterm} {
 }
 
 set memory_report {}
+set memory_registers [dict create]
+set memory_levels [dict create]
 foreach pin $memory_pins {
   set inst [$pin getInst]
   set read_register ""
@@ -113,21 +115,46 @@ foreach pin $memory_pins {
     error "no read register found for [$inst getName]"
   }
 
-  # Walk up the tree from the register's clock pin, and take the level nearest the aim
-  set leaf [$read_register findITerm CLK]
+  # Registers that drive the memory's inputs, through buffers, which hold repair will pad
+  set input_registers {}
+  foreach input_pin [$inst getITerms] {
+    if {![$input_pin isInputSignal] || [$input_pin getNet] eq "NULL" || $input_pin eq $pin} continue
+    set source [clock_driver $input_pin]
+    while {$source ne "" && [[$source getInst] findITerm CLK] eq "NULL"
+           && [string match "sg13g2_buf_*" [[[$source getInst] getMaster] getName]]} {
+      set source [clock_driver [[$source getInst] findITerm A]]
+    }
+    if {$source ne "" && [[$source getInst] findITerm CLK] ne "NULL"} {
+      lappend input_registers [$source getInst]
+    }
+  }
+  dict set memory_registers [$inst getName] [list $read_register [lsort -unique $input_registers]]
+
+  # Walk up the tree from the earliest of these registers, and take the level nearest the aim, so
+  # that every input register and the read register see the memory at least that much earlier
+  set earliest $read_register
+  foreach register $input_registers {
+    if {[arrival [$register findITerm CLK]] < [arrival [$earliest findITerm CLK]]} {
+      set earliest $register
+    }
+  }
+  set leaf [$earliest findITerm CLK]
   set register_arrival [arrival $leaf]
   set aim [expr {$register_arrival - $memory_offset - $memory_buffer_delay}]
+  set levels {}
   set best ""
   set sink $leaf
   while {[set driver [clock_driver $sink]] ne ""} {
     set master [[$driver getInst] getMaster]
     if {[$master getName] eq "sg13g2_slgcp_1"} {
       # Levels below a clock gate would gate the memory's clock too
+      set levels {}
       set best ""
       set sink [[$driver getInst] findITerm CLK]
       continue
     }
     if {![string match "sg13g2_buf_*" [$master getName]]} break
+    lappend levels $driver
     # The memory's buffer must leave the level within the fanout limit of 8
     set level_arrival [arrival $driver]
     set loads [expr {[llength [[$driver getNet] getITerms]] - 1}]
@@ -140,10 +167,13 @@ foreach pin $memory_pins {
     error "no clock tree level found above [$read_register getName]"
   }
   lassign $best driver level_arrival
+  dict set memory_levels [$inst getName] [list $levels [lsearch $levels $driver]]
 
   set box [$inst getBBox]
   lassign [$pin getAvgXY] found x y
-  set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - 12 * $dbu : [$box yMax] + 12 * $dbu}]
+  set keep_out [expr {10.0 * $dbu}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - $keep_out - 2 * $row_height : [$box yMax] + $keep_out + $row_height}]
   set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
   set buffer [new_buffer clock_memory_$name sg13g2_buf_8 [um $x] [um $y]]
   set net [new_net clock_memory_$name]
@@ -153,7 +183,7 @@ foreach pin $memory_pins {
   lappend memory_report [list [$inst getName] [[$driver getNet] getName] $register_arrival $level_arrival]
 }
 foreach line $memory_report {
-  puts [format "  %-48s on %-28s register at %.3f, level at %.3f ns" {*}$line]
+  puts [format "  %-48s on %-28s earliest register at %.3f, level at %.3f ns" {*}$line]
 }
 
 # Timing with the tree built
@@ -164,6 +194,71 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
+
+# Memory offsets
+# The offset is the memory clock's lead on the earliest register that reads or drives it, at the
+# slow corner (latest arrivals) and the fast corner (earliest). The read path and the input hold
+# rely on it, so a memory outside the window stops the run.
+proc pin_arrival {iterm corner} {
+  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property [get_pins $name] [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
+}
+
+proc memory_offsets {name} {
+  global block memory_registers
+  lassign [dict get $memory_registers $name] read_register input_registers
+  set memory_pin [[$block findInst $name] findITerm A_CLK]
+  set offsets {}
+  foreach corner {slow fast} {
+    set memory_arrival [pin_arrival $memory_pin $corner]
+    set least [expr {[pin_arrival [$read_register findITerm CLK] $corner] - $memory_arrival}]
+    foreach register $input_registers {
+      set least [expr {min($least, [pin_arrival [$register findITerm CLK] $corner] - $memory_arrival)}]
+    }
+    lappend offsets $least
+  }
+  return $offsets
+}
+
+# A memory short of the window moves one level up the tree, where the level has room, and the
+# offsets are timed again. Its buffer and wire take more than the 0.12 ns allowed above where
+# the level lies far from the memory.
+set offset_window {0.45 1.0}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set moved 0
+  dict for {name level} $memory_levels {
+    lassign $level levels index
+    lassign [memory_offsets $name] slow fast
+    if {$slow >= [lindex $offset_window 0]} continue
+    for {set up [expr {$index + 1}]} {$up < [llength $levels]} {incr up} {
+      set net [[lindex $levels $up] getNet]
+      if {[llength [$net getITerms]] - 1 < 8} break
+    }
+    if {$up >= [llength $levels]} continue
+    set buffer_input [[$block findInst clock_memory_[string map {\\ "" [ _ ] _ . _} $name]] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $net
+    dict set memory_levels $name [list $levels $up]
+    incr moved
+  }
+  if {$moved == 0} break
+  estimate_parasitics -placement
+}
+
+puts "Memory clock offsets (ns), least lead on the read and input registers: memory, level, slow, fast"
+set outside {}
+dict for {name level} $memory_levels {
+  lassign $level levels index
+  lassign [memory_offsets $name] slow fast
+  puts [format "  %-48s %-24s %6.3f %6.3f" $name [[[lindex $levels $index] getNet] getName] $slow $fast]
+  if {$slow < [lindex $offset_window 0] || $slow > [lindex $offset_window 1]} {
+    lappend outside $name
+  }
+}
+if {[llength $outside]} {
+  error "memory clock offsets outside $offset_window ns at the slow corner: $outside"
+}
+
 puts "Before repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
