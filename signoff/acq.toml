@@ -39,3 +39,81 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Handshake levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_front.request"]
+to = ["u_smp_front.u_request_sync.first_stage"]
+reason = "block request level from the sample domain, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_front.acknowledge"]
+to = ["u_smp_front.u_acknowledge_sync.first_stage"]
+reason = "block acknowledge level from the core, held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.cmd_req"]
+to = ["u_cfg.u_request_sync.first_stage"]
+reason = "command request level from the ring, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.cmd_ack", "u_cfg.code_dropped", "u_seq.core_active"]
+to = ["u_ring_node.u_core_sync.first_stage"]
+reason = "command acknowledge, code write dropped and search active are independent core levels"
+
+# Held data
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_front.read_pointer", "u_smp_front.number_0", "u_smp_front.number_1",
+        "u_smp_front.buffer_0", "u_smp_front.buffer_1"]
+to = ["u_smp_front.copy_select", "u_smp_front.blk_number", "u_smp_front.copy"]
+reason = "the sample domain holds the buffer choice, block numbers and buffers while the request is high, and the core loads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cmd_kind", "u_ring_node.cmd_code_addr", "u_ring_node.cmd_code_data"]
+to = ["u_cfg.kind", "u_cfg.wr_addr", "u_cfg.wr_data"]
+reason = "the ring holds the command and its code word while the request is high, and the core takes them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_mode", "u_ring_node.cfg_coh_m1", "u_ring_node.cfg_nc_m1",
+        "u_ring_node.cfg_freq", "u_ring_node.cfg_phase"]
+to = ["u_cfg.mode", "u_cfg.coh_m1", "u_cfg.nc_m1", "u_cfg.cfg_data"]
+reason = "the ring refuses configuration writes while ACTIVE, and the core copies the registers only after a START that came through the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seq.res_outcome", "u_seq.res_sat", "u_seq.res_first", "u_seq.res_blocks_m1",
+        "u_sorter.top_value", "u_sorter.top_lane", "u_sorter.top_hyp", "u_sorter.noise"]
+to = ["u_ring_node.result_*"]
+reason = "the core holds its results while the search active level is low, and the ring's snapshot clock gate opens only after the synchronized level has fallen"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "released through the core reset synchronizer, and sets the ring domain's core reset flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n"]
+modes = ["func"]
+reason = "released through the sample reset synchronizer, and sets the core and ring domains' sample reset flags"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "released through the ring reset synchronizer, and sets the core domain's ring reset flag"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "smp_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives every register's clear directly"
