@@ -10,13 +10,14 @@ module acq_reset_flag (
     logic captured;
     logic first_stage;
 
-    // The raw reset sets the capture flop at once. It stays set until the flag has risen, so a
-    // pulse shorter than a clock period is still seen after the first stage settles.
+    // The raw reset sets the capture flop at once, and the first edge after its release clears it.
+    // The first stage samples the flop's output, which was held at 1 up to that edge, so a reset
+    // released close to the edge is still seen. The capture flop feeds nothing but the first stage.
     always_ff @(posedge clk or negedge foreign_rst_n) begin
         if (!foreign_rst_n) begin
             captured <= 1'b1;
         end else begin
-            captured <= captured & ~flag;
+            captured <= 1'b0;
         end
     end
 
