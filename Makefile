@@ -14,7 +14,7 @@ include tools/scan_flush.mk
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
-.PHONY: floorplan place cts global-route route eco final gds check-floorplan picture early ci signoff
+.PHONY: floorplan place cts global-route route eco final gds power-sources check-floorplan picture early ci signoff
 
 floorplan: $(ACQ_BUILD)/2_floorplan.odb
 
@@ -52,26 +52,45 @@ picture: $(ACQ_BUILD)/6_final.png
 $(ACQ_BUILD)/%.png: $(ACQ_BUILD)/%.def flow/picture.tcl flow/views.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > /dev/null
 
+# Sign-off feed points where the chip's TopMetal2 straps cross the block's TopMetal1 pins
+power-sources: $(ACQ_BUILD)/6_final.def
+	python3 flow/power_sources.py $< -o signoff/acq_power.toml
+
 # Constraints against the limits, on the placed layout
 early: $(ACQ_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/acq.toml --early $<
 
-# Every landing, in order, stopping at the first failure
-CI_SIGNOFF_ONLY = lock,design,bench,mutants
+# Every landing, in order, stopping at the first failure. The layout checks of the sign-off fail on
+# an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected
+# supply, an unrouted net, a router violation or negative slack, unless signoff/pending lists it.
+CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
+CI_LAYOUT_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,slack
 
 ci:
 	$(MAKE) audit-test
 	python3 model/test_model.py
 	$(MAKE) xcheck
 	$(MAKE) xcheck-test
-	$(SIGNOFF) run signoff/acq.toml --only $(CI_SIGNOFF_ONLY)
+	$(SIGNOFF) run signoff/acq.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
 	$(MAKE) synth
-	$(MAKE) floorplan place
+	$(MAKE) final gds
 	$(MAKE) check-floorplan
 	$(MAKE) early
+	$(SIGNOFF) run signoff/acq.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff/ci_layout
+	$(MAKE) eqcheck-final
+	$(MAKE) scan-flush
+	$(MAKE) own-checks
 	$(MAKE) picture
 
-# The whole sign-off on what the flow builds so far. The clock tree, routing and GDS stages are not
-# in the flow yet, so the checks of the routed layout fail for want of their files.
-signoff: synth place check-floorplan picture
-	$(SIGNOFF) run signoff/acq.toml
+# From a clean checkout to GDS, then the whole sign-off and every check of the project's own,
+# each seen failing on its bad input too. Every step runs, and the target fails if any did.
+OWN_CHECKS = xcheck xcheck-test audit-test check-floorplan scan-flush scan-flush-test \
+  eqcheck-final eqcheck-final-test own-checks own-checks-test
+
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run signoff/acq.toml || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
+	done; \
+	exit $$status

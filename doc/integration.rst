@@ -83,10 +83,13 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the
 vertical TopMetal1 straps of its own grid, 3.28 um wide, with one strap of
 each net every 60 um and the two nets alternating. The SRAMs' array supply is
 joined to ``VDD`` inside. The chip's horizontal TopMetal2 straps cross the
-TopMetal1 pins and feed them there. Sign-off feeds each rail only at every
-TopMetal1 strap where it crosses a TopMetal2 strap of the chip grid at a
-pitch of P um. P is set when the block's IR drop is first checked, and the
-chip grid must then keep that pitch or a finer one over the block.
+TopMetal1 pins and feed them there. Sign-off feeds each rail only where a
+TopMetal1 strap of that net crosses a chip strap of the same net. The block
+assumes horizontal TopMetal2 straps with one strap of each net every 100 um,
+``VDD`` at 25 um and ``VSS`` at 75 um above the block's lower edge and then
+every 100 um. The chip grid must keep that pitch or a finer one over the
+block. The feed points are written from the final DEF by
+``flow/power_sources.py`` into ``signoff/acq_power.toml``.
 
 The static IR drop limit is 3% per rail from the chip's supply to any cell
 in the block, and it is split between the two grids:

@@ -175,7 +175,7 @@ foreach pin $memory_pins {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - $keep_out - 2 * $row_height : [$box yMax] + $keep_out + $row_height}]
   set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
-  set buffer [new_buffer clock_memory_$name sg13g2_buf_8 [um $x] [um $y]]
+  set buffer [new_buffer clock_buffer_$name sg13g2_buf_8 [um $x] [um $y]]
   set net [new_net clock_memory_$name]
   [$buffer findITerm A] connect [$driver getNet]
   [$buffer findITerm X] connect $net
@@ -235,7 +235,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {[llength [$net getITerms]] - 1 < 8} break
     }
     if {$up >= [llength $levels]} continue
-    set buffer_input [[$block findInst clock_memory_[string map {\\ "" [ _ ] _ . _} $name]] findITerm A]
+    set buffer_input [[$block findInst clock_buffer_[string map {\\ "" [ _ ] _ . _} $name]] findITerm A]
     $buffer_input disconnect
     $buffer_input connect $net
     dict set memory_levels $name [list $levels $up]

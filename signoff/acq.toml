@@ -1,4 +1,4 @@
-include = "signoff/acq.limits.toml"
+include = ["signoff/acq.limits.toml", "signoff/acq_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -26,6 +26,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# Power over the search of the sustained workload, without the set-up before it
+[power]
+from_ns = "search_start_ns"
+to_ns = "search_end_ns"
 
 # the chip grid takes 1% of the 3% static drop, so the block keeps 2%
 [[goal]]
