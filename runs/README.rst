@@ -16,7 +16,18 @@ clocks before the clock tree. Area counts standard cells only.
 5   three-row, anchored         12     placement     +0.375    0         n/a       57        n/a    2.265 mm2
 6   bench and mutants           12     RTL           n/a       n/a       n/a       n/a       n/a    n/a
 7   mutants, better tests       12     RTL           n/a       n/a       n/a       n/a       n/a    n/a
+8   hand-drawn clock trunk      12     clock tree    +0.846    0         +0.050    n/a       n/a    2.541 mm2
+9   clock tree from the pin     12     clock tree    +0.729    0         +0.050    n/a       n/a    2.454 mm2
+10  first layout to GDS         12     routed, ECO   +0.006    0         +0.064    n/r       0      n/r
+11  platform wire values        12     routed, GDS   +0.694    0         +0.038    693       0      2.511 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
+
+From run 8 on, clocks are propagated through the built tree, hold is the
+worst over the slow and fast corners, and the figures after routing come
+from the flow's own extraction with the platform's rules; run 10's is after
+its ECO, which started from -1.452 ns. Overflow from run 11 on is the final
+global route's count of tracks over the adjusted capacity (all with free
+tracks), and DRC is the detailed router's violation count.
 
 Synthesis slack (runs 1 and 2) is the synthesis tool's own report with
 ideal clocks and wires by fan-out, before any repair and with a 10% late
@@ -25,8 +36,7 @@ capacity in a trial global route of the placed design (not a flow stage
 yet); every such edge still had free tracks before adjustment. The cell
 area of run 5 is the synthesized area plus what the scan swap adds, before
 placement repair. "n/a" marks a figure the stage does not have and
-"n/r" one that was not recorded. Hold, clock tree, routing and DRC figures
-come with the first full pass, which has not been run.
+"n/r" one that was not recorded.
 
 Records:
 
@@ -34,3 +44,7 @@ Records:
   of ``LANES``.
 - ``placement.rst``: runs 3 to 5, the three-row floorplan and the anchors.
 - ``bench_mutants.rst``: runs 6 and 7, the testbench and the mutation check.
+- ``clock_tree.rst``: runs 8 and 9, the hand-drawn trunk against the tree
+  from the pin, and the memory offsets.
+- ``first_layout.rst``: runs 10 and 11, the first layouts to GDS and the wire
+  estimates.
