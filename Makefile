@@ -14,7 +14,7 @@ include tools/scan_flush.mk
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
-.PHONY: floorplan place cts global-route route eco final gds power-sources check-floorplan picture early ci signoff
+.PHONY: floorplan place cts global-route route eco final gds handoff power-sources check-floorplan picture early ci signoff
 
 floorplan: $(ACQ_BUILD)/2_floorplan.odb
 
@@ -51,6 +51,13 @@ picture: $(ACQ_BUILD)/6_final.png
 
 $(ACQ_BUILD)/%.png: $(ACQ_BUILD)/%.def flow/picture.tcl flow/views.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > /dev/null
+
+# Views for chip integration: GDS, LEF, Liberty at both corners, netlist, SPEF and the constraints
+handoff: $(ACQ_BUILD)/6_final.gds $(HANDOFF_DIR)/acq_slow.lib
+	cp $(ACQ_BUILD)/6_final.gds $(HANDOFF_DIR)/acq.gds
+	cp $(ACQ_BUILD)/6_final.v $(HANDOFF_DIR)/acq.v
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
 
 # Sign-off feed points where the chip's TopMetal2 straps cross the block's TopMetal1 pins
 power-sources: $(ACQ_BUILD)/6_final.def

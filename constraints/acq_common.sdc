@@ -7,8 +7,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drive and load
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk smp_clk ring_clk}]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+# The hand-off timing views leave the drivers out, because a timing model would count the clock
+# port's driver into every arc and the chip's own drivers are timed at the top.
+if {![info exists ::handoff_views] || !$::handoff_views} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk smp_clk ring_clk}]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs -no_clocks]
+}
 set_load 0.020 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
