@@ -65,3 +65,15 @@ $(ACQ_BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
 
 $(ACQ_BUILD)/6_final.odb $(ACQ_BUILD)/6_final.def $(ACQ_BUILD)/6_final.v &: $(STAMPS)/final.sha
 	$(PNR_ENV) INPUT_DB=$(ACQ_BUILD)/5_3_eco.odb $(PNR_RUN) -log $(ACQ_BUILD)/logs/6_final.log flow/final.tcl > /dev/null
+
+# Hand-off views: LEF abstract, timing models at both corners and parasitics, from the final database
+HANDOFF_DIR ?= $(ACQ_BUILD)/handoff
+
+$(eval $(call content_stamp,handoff,$(ACQ_BUILD)/6_final.odb flow/views.tcl flow/handoff.tcl $(wildcard constraints/*.sdc)))
+
+$(HANDOFF_DIR)/acq_slow.lib $(HANDOFF_DIR)/acq_fast.lib $(HANDOFF_DIR)/acq.lef $(HANDOFF_DIR)/acq.spef &: $(STAMPS)/handoff.sha
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) INPUT_DB=$(ACQ_BUILD)/6_final.odb SDC_FILE=constraints/acq_func.sdc \
+	    $(PNR_RUN) -log $(ACQ_BUILD)/logs/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	done
