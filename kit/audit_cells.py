@@ -290,7 +290,10 @@ def audit_gds(path, approved, macros, top, options):
             extra = descendants(layout, cell) - kit_children[name]
             kind = ("kit", extra)
         elif name in macros:
-            extra = descendants(layout, cell) - own_macro_children(name)
+            # The two SRAM layouts share cell names with different contents. A merge that keeps both
+            # copies names the second NAME$1, so the comparison takes the name without that suffix.
+            inside = {re.sub(r"\$\d+$", "", child) for child in descendants(layout, cell)}
+            extra = inside - own_macro_children(name)
             kind = ("macro", extra)
         elif is_via(cell):
             kind = ("via", set())
@@ -347,21 +350,29 @@ def main():
                         default=os.path.join(kit, "libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"))
     parser.add_argument("--sram-gds-dir", default=os.path.join(kit, "libs.ref/sg13g2_sram/gds"))
     parser.add_argument("--layer-map", default=os.path.join(kit, "libs.tech/klayout/tech/sg13g2.map"))
+    parser.add_argument("--check", metavar="NAME", help="end with the line CHECK NAME PASS|FAIL OFF-LIST 0")
     options = parser.parse_args()
     options.macro_gds = dict(item.split("=", 1) for item in options.macro_gds)
 
+    def result(passed, figure):
+        if options.check:
+            print(f"CHECK {options.check} {'PASS' if passed else 'FAIL'} {figure} 0")
+        return 0 if passed else 1
+
     if not options.verilog and not options.gds:
         print("audit: no input given", file=sys.stderr)
-        return 1
+        return result(False, "unread")
     try:
         approved = read_list(options.approved)
     except (AuditError, OSError) as error:
         print(f"audit: ERROR: {error}", file=sys.stderr)
-        return 1
+        return result(False, "unread")
     macros = set(options.macro)
 
     # each input
     passed = True
+    unread = False
+    off_total = 0
     inputs = [("verilog", path) for path in options.verilog] + [("gds", path) for path in options.gds]
     for kind, path in inputs:
         try:
@@ -375,16 +386,19 @@ def main():
             print(f"audit: ERROR: {error}")
             print(f"audit: 0 instances, unchecked ({path})")
             passed = False
+            unread = True
             continue
         for line in findings:
             print(line)
         print(f"audit: {instances} instances, {off} off-list ({path}{extra})")
+        off_total += off
         if instances == 0:
             print(f"audit: ERROR: no instances in {path}")
             passed = False
+            unread = True
         if off:
             passed = False
-    return 0 if passed else 1
+    return result(passed, "unread" if unread else off_total)
 
 
 if __name__ == "__main__":
