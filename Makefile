@@ -10,6 +10,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/scan_flush.mk
+include checks/checks.mk
 
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -86,7 +87,7 @@ ci:
 	$(SIGNOFF) run signoff/acq.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff/ci_layout
 	$(MAKE) eqcheck-final
 	$(MAKE) scan-flush
-	$(MAKE) own-checks
+	$(MAKE) own-checks SIGNOFF_OUT=build/signoff/ci_layout
 	$(MAKE) picture
 
 # From a clean checkout to GDS, then the whole sign-off and every check of the project's own,

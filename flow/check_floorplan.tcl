@@ -308,7 +308,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[lsearch -exact $scan_flops $master] >= 0} {
     lappend registers $inst
-  } elseif {[regexp {^sg13g2_(df|dl)} $master]} {
+  } elseif {[regexp {^sg13g2_(df|dlh|dll)} $master]} {
     incr plain
   }
 }
@@ -353,13 +353,13 @@ proc root_of {net} {
   }
 }
 
-# Loads of a net beyond buffers and inverters
+# Loads of a net beyond buffers, inverters and the hold repair's delay cells
 proc loads_of {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd1)_} [[$inst getMaster] getName]]} {
       set out [[$inst findITerm [expr {[string match "*inv*" [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
       if {$out ne "NULL"} {
         lappend loads {*}[loads_of $out]

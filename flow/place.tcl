@@ -136,6 +136,11 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_nets $read_nets]
 
+# Port buffers
+# Every data port gets a buffer of its own, so that the logic behind it never sees the
+# neighbour's wire and the port's load stays one buffer input.
+buffer_ports -inputs -outputs
+
 # Placement of the stitched netlist, from where the cells stand, timing-driven now that the netlist
 # is complete
 global_placement -incremental -timing_driven -density $density

@@ -48,11 +48,15 @@ def main():
     lefdef.read_lef_with_def = False
     lefdef.dbu = 0.001
 
-    # DEF first: each kit cell comes in as an empty cell under its own name, which the kit's GDS fills
+    # DEF first: each kit cell comes in as an empty cell under its own name, which the kit's GDS
+    # fills. The two SRAMs' GDS files hold cells of the same names with different contents, so a
+    # cell that is already drawn is renamed rather than merged; the empty cells are still filled.
     layout = kdb.Layout()
     layout.read(args.def_file, options)
+    merge = kdb.LoadLayoutOptions()
+    merge.cell_conflict_resolution = kdb.LoadLayoutOptions.CellConflictResolution.RenameCell
     for path in gds_files:
-        layout.read(path)
+        layout.read(path, merge)
 
     top = layout.cell(args.top)
     if top is None:
