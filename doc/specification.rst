@@ -562,32 +562,37 @@ Floorplan
 Twelve banks do not fit two bank rows in a 3.5:1 outline, so the banks stand
 in three rows of four columns, and the lane logic sits in the two bands
 between the rows. The outline is 3.5:1, with its long edges north and south
-facing the neighbours, at 62% utilization. It is derived from the first
-synthesis at twelve lanes. The floorplan script adds the area that the scan
-swap adds to the synthesized cells, adds the macros, and snaps the result to
-the rows and sites:
+facing the neighbours, at 62% utilization of the frozen design. The
+floorplan script adds the area that the scan swap adds to the synthesized
+cells, adds the macros, and snaps the result to the rows and sites:
 
 =====================================================  ================================
 Quantity                                               Value
 =====================================================  ================================
-Synthesized cells                                      1.907 mm2
+Synthesized cells, frozen RTL (98,917 cells)           1.911 mm2
+Scan swap of 24,618 registers                          0.357 mm2
 Macros, 12 x 0.150 + 0.028                             1.829 mm2
-Core outline at 62% and 3.5:1, snapped                 4,807.68 x 1,375.92 um
-Bands, (1,375.92 - 3 x 191.34) / 2                     about 400 um each
+Placed area                                            4.098 mm2
+Core at 62%, 6.610 mm2 at 3.5:1                        4,809.87 x 1,374.25 um
+Core snapped to 364 rows of 10,021 sites               4,810.08 x 1,375.92 um
+Die, with 7.68 um and 7.56 um margins                  4,825.44 x 1,391.04 um
+Bands, (1,375.92 - 3 x 191.34) / 2                     about 402 um each
 West end, on the site grid                             260 um (260.16)
 East end, at least                                     830 um
-Column pitch, (4,807.68 - 260.16 - 784.48 - 830) / 3   977.28 um, on the site grid
-Gaps between columns, 977.28 - 784.48                  192.80 um
-East end, as left over                                 831.20 um
+Column pitch, on the site grid                         978.24 um
+Gaps between columns, 978.24 - 784.48                  193.76 um
+East end, as left over                                 830.72 um
 Least width, with gaps of 80 um                        about 4,468 um
 =====================================================  ================================
 
-The outline is wider than the least width, so its width comes from the area.
-For another lane count the least width is 260 + 864.48 x (``COLUMNS`` - 1) +
-784.48 + 830 um. Gaps of 80 um still leave 40 um of rows between the
-keep-outs for the buffers of the links that cross there. RTL freeze has not
-been declared, and the outline above is the one derived from the first
-synthesis. It is derived again from the frozen design's area.
+This outline is the target outline for closure. RTL freeze was declared on
+the first full layout, and a later RTL change needs a reason from a report, a
+review or a failing test. The outline is wider than the least width, so its
+width comes from the area. For another lane count the least width is
+260 + 864.48 x (``COLUMNS`` - 1) + 784.48 + 830 um. Gaps of 80 um still
+leave 40 um of rows between the keep-outs for the buffers of the links that
+cross there. The clock tree, repair and hold cells then add about 0.24 mm2,
+which brings the routed block to 66% (cells and macros over the core).
 
 .. list-table::
    :header-rows: 1
@@ -613,9 +618,9 @@ synthesis. It is derived again from the frozen design's area.
        band holds its own copy of the broadcast stages (``g_band[0]`` north,
        ``g_band[1]`` south)
    * - Columns
-     - Column c at x = 260 + c x 977.28 um from the west core edge
+     - Column c at x = 260 + c x 978.24 um from the west core edge
    * - Gaps
-     - 192.80 um between neighbouring columns, across all three bank rows.
+     - 193.76 um between neighbouring columns, across all three bank rows.
        They carry the north-south wiring (clock trunk and the links between
        the bands)
    * - West end
@@ -625,7 +630,7 @@ synthesis. It is derived again from the frozen design's area.
        band at the west end. The west end stays free at the middle row's
        height, so the eastward buses can split into both bands there
    * - East end
-     - 831.20 um wide and free of banks. It holds the sorter, sequencer,
+     - 830.72 um wide and free of banks. It holds the sorter, sequencer,
        loader, report link and ring node
 
 Each macro has a placement blockage over it and a keep-out of 20 um beside

@@ -15,6 +15,11 @@ sdc = ["constraints/acq_func.sdc"]
 name = "shift"
 sdc = ["constraints/acq_shift.sdc"]
 
+# The release leaves the kit's extra rules out over 10,000 cells, and they run on one core for
+# most of an hour here
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
