@@ -12,9 +12,9 @@ EQCHECK_LIBS = $(subst ' ','$(comma) ',$(strip $(foreach lib,$(SYNTH_LIBS),'$(li
 # Inputs held during the proof; a netlist with stitched scan chains needs {scan_en: 0}
 EQCHECK_HOLD ?=
 
-.PHONY: eqcheck-synth eqcheck-final eqcheck-final-test
+.PHONY: equiv-synth equiv-final equiv-final-test
 
-eqcheck-synth: $(EQCHECK_NETLIST)
+equiv-synth: $(EQCHECK_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SYNTH_LIBS)) -f $(RTL_LIST) \
@@ -80,13 +80,13 @@ define eq_final_setup
 	echo "constants: {scan_en: 0}" >> $(1)/job.yaml
 endef
 
-eqcheck-final: $(EQ_NETLIST)
+equiv-final: $(EQ_NETLIST)
 	$(call eq_final_setup,$(EQ_DIR))
 	cd $(EQ_DIR) && /usr/bin/time -f "%e s, %M kB" -o time.txt eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	    status=$$?; grep -h Verdict $(EQ_DIR)/eqcheck.log; cat $(EQ_DIR)/time.txt; exit $$status
 
 # The same proof on a copy with one gate changed, which has to end as not equivalent (exit 1)
-eqcheck-final-test: $(EQ_NETLIST)
+equiv-final-test: $(EQ_NETLIST)
 	$(call eq_final_setup,$(EQ_DIR)_bad)
 	mv $(EQ_DIR)_bad/in/$(TOP).v $(EQ_DIR)_bad/good.v
 	awk -v cell=$(EQ_BAD_CELL) -v into=$(EQ_BAD_INTO) -v net=$(EQ_BAD_NET) "$$EQ_SWAP" $(EQ_DIR)_bad/good.v \

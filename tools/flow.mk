@@ -38,7 +38,7 @@ PNR_COMMON = kit/dont_use.txt flow/views.tcl flow/setup.tcl $(ACQ_SDC) $(wildcar
 
 $(eval $(call content_stamp,floorplan,$(ACQ_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl))
 $(eval $(call content_stamp,place,$(ACQ_BUILD)/2_floorplan.odb $(PNR_COMMON) $(ACQ_RTL_LIST) flow/place.tcl flow/scan_stitch.tcl))
-$(eval $(call content_stamp,cts,$(ACQ_BUILD)/3_place.odb $(PNR_COMMON) flow/cts.tcl))
+$(eval $(call content_stamp,cts,$(ACQ_BUILD)/3_place.odb $(PNR_COMMON) flow/cts.tcl tools/hooks/cts.tcl))
 $(eval $(call content_stamp,grt,$(ACQ_BUILD)/4_cts.odb $(PNR_COMMON) flow/global_route.tcl))
 $(eval $(call content_stamp,route,$(ACQ_BUILD)/5_1_grt.odb $(PNR_COMMON) flow/detail_route.tcl))
 $(eval $(call content_stamp,eco,$(ACQ_BUILD)/5_2_route.odb $(PNR_COMMON) flow/eco.tcl))
@@ -71,7 +71,7 @@ HANDOFF_DIR ?= $(ACQ_BUILD)/handoff
 
 $(eval $(call content_stamp,handoff,$(ACQ_BUILD)/6_final.odb flow/views.tcl flow/handoff.tcl $(wildcard constraints/*.sdc)))
 
-$(HANDOFF_DIR)/acq_slow.lib $(HANDOFF_DIR)/acq_fast.lib $(HANDOFF_DIR)/acq.lef $(HANDOFF_DIR)/acq.spef &: $(STAMPS)/handoff.sha
+$(HANDOFF_DIR)/acq_slow.lib $(HANDOFF_DIR)/acq_fast.lib $(HANDOFF_DIR)/acq.lef $(HANDOFF_DIR)/acq_slow.spef &: $(STAMPS)/handoff.sha
 	mkdir -p $(HANDOFF_DIR)
 	for corner in slow fast; do \
 	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) INPUT_DB=$(ACQ_BUILD)/6_final.odb SDC_FILE=constraints/acq_func.sdc \

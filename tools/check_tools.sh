@@ -1,0 +1,7 @@
+#!/bin/sh
+# The four tools that the build names in tools/ must be on PATH
+status=0
+for tool in gatesyn laypnr poppy eqcheck; do
+    command -v "$tool" >/dev/null || { echo "missing tool: $tool"; status=1; }
+done
+exit $status
