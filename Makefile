@@ -85,7 +85,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) early
 	$(SIGNOFF) run signoff/acq.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff/ci_layout
-	$(MAKE) eqcheck-final
+	$(MAKE) equiv-final
 	$(MAKE) scan-flush
 	$(MAKE) own-checks SIGNOFF_OUT=build/signoff/ci_layout
 	$(MAKE) picture
@@ -93,7 +93,7 @@ ci:
 # From a clean checkout to GDS, then the whole sign-off and every check of the project's own,
 # each seen failing on its bad input too. Every step runs, and the target fails if any did.
 OWN_CHECKS = xcheck xcheck-test audit-test check-floorplan scan-flush scan-flush-test \
-  eqcheck-final eqcheck-final-test own-checks own-checks-test
+  equiv-final equiv-final-test own-checks own-checks-test
 
 signoff: gds
 	status=0; \

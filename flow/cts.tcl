@@ -46,12 +46,17 @@ puts "Memory clock pins taken off clk: [llength $memory_pins]"
 # arms and the gated branches. Leaves drive eight sinks at most, as the Liberty fanout limit of 8
 # binds clock nets too.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_options {}
+set hook [file join [file dirname [info script]] .. tools hooks cts.tcl]
+if {[file exists $hook]} {
+  source $hook
+}
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -max_skew 0.1
+  {*}$tree_options
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

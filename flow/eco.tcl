@@ -8,6 +8,14 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set block [ord::get_db_block]
 set rules $platform/rcx_patterns.rules
+set spef $::env(RESULTS_DIR)/5_3_eco.spef
+
+# The timer reads the extraction back as a SPEF
+proc extract {} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::spef
+  read_spef $::spef
+}
 
 proc timing_summary {title} {
   puts $title
@@ -17,7 +25,7 @@ proc timing_summary {title} {
   report_tns -min -digits 3
 }
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract
 timing_summary "Routed, extracted"
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1 -endpoint_path_count 1]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1 -endpoint_path_count 1]]
@@ -73,7 +81,7 @@ if {$setup_misses + $hold_misses + $slew_misses + $cap_misses > 0} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-  extract_parasitics -for_timing -ext_model_file $rules
+  extract
   timing_summary "After the ECO, extracted"
 }
 

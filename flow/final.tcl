@@ -11,7 +11,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
 puts "Final, extracted"
 report_design_area
 report_worst_slack -max -digits 3

@@ -14,10 +14,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# One set of extraction rules serves both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(HANDOFF_DIR)/acq_$corner.spef
+read_spef $::env(HANDOFF_DIR)/acq_$corner.spef
 write_timing_model -library_name acq_$corner $::env(HANDOFF_DIR)/acq_$corner.lib
 
 if {$corner eq "slow"} {
-  write_spef $::env(HANDOFF_DIR)/acq.spef
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_DIR)/acq.lef
 }
