@@ -516,8 +516,8 @@ Memories
      - as above
 
 The SRAM timing figures in this section come from the macros' Liberty
-models, which are abstract (they carry no internal power), so they are
-estimates until sign-off timing on the routed block.
+models, the only view of the macros' timing that the kit gives, so they are
+estimates, and so is sign-off timing at the macro pins.
 
 The bank's read path binds. At the slow corner the clock-to-output is 6.42
 to 6.73 ns, depending on slew and load, against a period of 7.692 ns:
@@ -709,8 +709,8 @@ connect to ``VDD``.
 Static IR drop is checked with each rail fed only where the chip's TopMetal2
 straps will cross the TopMetal1 pins. Of the 3% allowed in all, the block
 keeps its own drop to 2% per rail from those crossings to any cell, and the
-chip grid takes the other 1%. The SRAMs' Liberty views carry no internal
-power, so the drop near the macros is an estimate. The crossing pitch is in
+chip grid takes the other 1%. The SRAMs' power comes from their Liberty views alone, so the drop near the
+macros is an estimate. The crossing pitch is in
 the integration notes (*Badgerhole-ACQ integration notes*, Supply).
 
 Test

@@ -20,6 +20,8 @@ clocks before the clock tree. Area counts standard cells only.
 9   clock tree from the pin     12     clock tree    +0.729    0         +0.050    n/a       n/a    2.454 mm2
 10  first layout to GDS         12     routed, ECO   +0.006    0         +0.064    n/r       0      n/r
 11  platform wire values        12     routed, GDS   +0.694    0         +0.038    693       0      2.511 mm2
+12  whole sign-off of run 11    12     sign-off      n/r       n/r       n/r       n/a       n/r    2.511 mm2
+13  port buffers, sign-off      12     sign-off      +0.480    0         +0.018    407       0      2.509 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 From run 8 on, clocks are propagated through the built tree, hold is the
@@ -27,7 +29,11 @@ worst over the slow and fast corners, and the figures after routing come
 from the flow's own extraction with the platform's rules; run 10's is after
 its ECO, which started from -1.452 ns. Overflow from run 11 on is the final
 global route's count of tracks over the adjusted capacity (all with free
-tracks), and DRC is the detailed router's violation count.
+tracks), and DRC is the detailed router's violation count. Rows 12 and 13
+are whole runs of the sign-off command: run 12 was stopped in its DRC and
+wrote no figures (all its timing checks passed), and run 13's figures are the
+sign-off's own, worst over both modes and all corners, with its DRC count
+from the kit's deck.
 
 Synthesis slack (runs 1 and 2) is the synthesis tool's own report with
 ideal clocks and wires by fan-out, before any repair and with a 10% late
@@ -48,3 +54,7 @@ Records:
   from the pin, and the memory offsets.
 - ``first_layout.rst``: runs 10 and 11, the first layouts to GDS and the wire
   estimates.
+- ``signoff_first.rst``: runs 12 and 13, the first whole sign-off runs, the
+  last RTL change and the project's own checks.
+- ``signoff.csv``: the main figures of run 13, written by the sign-off
+  command (``--record``), which later runs are held to.

@@ -70,4 +70,5 @@ Run 11's final layout has 2,670 hold cells (0.86% of the cell area, 0.70% on
 the SRAM inputs), a design area of 4.34 mm2 over a core of 6.61 mm2 (66%,
 macros included), 8.87 m of signal wire and no slew, capacitance or fanout
 miss in the flow's report. The layout picture ``acq_layout.png`` is
-``make picture`` of run 11, scaled to 900 pixels wide.
+``make picture`` of run 13 (run 11 with the ports buffered), scaled to 900
+pixels wide.

@@ -73,3 +73,78 @@ power, ir                 pass; 184 mW, drop 0.05% on each rail
 lvs                       pass; SRAMs as black boxes
 drc, goals, record        not finished; the run was stopped in drc
 ========================  ==================================================
+
+Run 13
+------
+
+Run 13 is the layout of run 11 with the ports buffered and the GDS merged
+with the SRAMs' cells kept apart, signed off with the kit's extra DRC rules
+left out, as a release leaves them out at this size. It took 47 minutes::
+
+    PASS  electrical   19 of 19 items passed, 711 s
+    PASS  slack        39 of 39 items passed, 748 s
+    PASS  drc          3 of 3 items passed, 2770 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``frozen``, ``rebuilt``, ``levels`` and ``faults`` have nothing to judge in
+this configuration (no ECO freeze, no committed view, no hardened block, no
+planted fault), and ``record`` wrote ``runs/signoff.csv`` on this run, so
+the next whole run is the first that is held to it.
+
+================================================  ============  ============
+Figure (sign-off, run 13)                         Limit         Measured
+================================================  ============  ============
+Setup slack, worst of both modes and corners      0 ns          +0.480 ns
+Hold slack, worst of both modes and corners       0 ns          +0.018 ns
+Setup slack, ``func``, slow corner                0 ns          +0.480 ns
+Setup slack, ``shift``, slow corner               0 ns          +0.752 ns
+Hold slack, ``func``, fast corner                 0 ns          +0.018 ns
+Clock skew, ``clk``                               none          0.240 ns
+Skew at port registers                            per check     0.081 ns
+Clock slew at registers, typical                  150 ps        54 ps
+Router violations, DRC markers                    0             0, 0
+Power, sustained workload                         none          184 mW
+Static IR drop, each rail                         2% (goal)     0.05%
+Coverage, lines and branches                      90%           98.7%, 98.9%
+Mutants caught, all and control                   85%, 70%      87%, 85%
+Cells synthesized, placed                         230,000       98,917, 125,310
+Utilization, cells and macros over the core       none          65.6%
+================================================  ============  ============
+
+The project's own checks (``make own-checks``) on the same layout, with the
+sign-off's extracted parasitics for the clock report:
+
+=========================  ==================  =========================
+Check                      Limit               Run 13
+=========================  ==================  =========================
+Cell audit, netlist        0 off the list      0
+Cell audit, GDS            0 off the list      0
+Hold cells                 2% of cell area     0.635% (2,022 cells)
+Hold cells on SRAM inputs  1% of cell area     0.596% (1,895 cells)
+Outline aspect             3.5 +/- 0.1         3.496
+Pin sides                  as planned          all 85 signal pins
+Shapes on TopMetal2        none                none
+Supply straps              Metal1, Metal5,     as planned
+                           TopMetal1
+Clock skew                 0.35 ns             0.240 (clk), 0.019
+                                               (smp_clk), 0.038 (ring_clk)
+Memory lead, slow corner   0.3 to 0.9 ns       0.457 to 0.712 ns
+Memory lead, fast corner   not late            0.172 ns at least
+Scan shift, every chain    every bit           8 chains, 24,618 bits
+Final netlist equals RTL   proof               equivalent (47 s)
+=========================  ==================  =========================
+
+The memory lead here is against the mean arrival at the lane's registers,
+where the clock tree stage's own check takes the least lead on the read and
+input registers. After run 13 the layout scripts were moved to OpenROAD's
+commands alone (the extraction is read back as a SPEF, and the tree
+builder's skew limit comes from a hook). The flow then rebuilt a DEF equal
+to run 13's, line for line.
+
+Not checked: the kit's extra DRC rules (left out, as at a release), DRC and
+LVS inside the SRAMs (the kit's black boxes), and the SRAMs beyond their
+Liberty views, so timing at their pins and power and IR drop near them are
+estimates. Glitch power is left out, since the activity comes from a run
+without cell delays.
