@@ -148,3 +148,9 @@ LVS inside the SRAMs (the kit's black boxes), and the SRAMs beyond their
 Liberty views, so timing at their pins and power and IR drop near them are
 estimates. Glitch power is left out, since the activity comes from a run
 without cell delays.
+
+``make signoff`` from a clean checkout then rebuilt the block from the
+committed files and ran the whole sign-off again (SIGNOFF PASS, ``record``
+19 of 19 within 2%), then the four-state check, the cell audit's tests, the
+floorplan check, the scan shift simulation, the final equivalence and the
+own checks, each with its failing input. Every step passed, in 72 minutes.
