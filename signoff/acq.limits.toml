@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 115,000 cells; the ceiling allows for synthesis settings
-cells = 230000
+# planned size corrected at trial synthesis to about 99,000 cells at 12 lanes;
+# the ceiling allows for synthesis settings
+cells = 200000
 
 [limits]
 ir_drop_pct = 3
@@ -87,3 +88,9 @@ max = 0
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 1398
+
+# outline fixed at RTL freeze: 62% utilization of the frozen design at 3.5:1,
+# core 4,810.08 x 1,375.92 um in a die of 4,825.44 x 1,391.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 6713000
