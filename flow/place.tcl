@@ -145,7 +145,8 @@ buffer_ports -inputs -outputs
 # is complete
 global_placement -incremental -timing_driven -density $density
 
-# Electrical repair and legal places
+# Reset trees, then electrical repair and legal places
+source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement
