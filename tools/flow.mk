@@ -37,7 +37,7 @@ endef
 PNR_COMMON = kit/dont_use.txt flow/views.tcl flow/setup.tcl $(ACQ_SDC) $(wildcard $(dir $(ACQ_SDC))*.sdc)
 
 $(eval $(call content_stamp,floorplan,$(ACQ_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl))
-$(eval $(call content_stamp,place,$(ACQ_BUILD)/2_floorplan.odb $(PNR_COMMON) $(ACQ_RTL_LIST) flow/place.tcl flow/scan_stitch.tcl))
+$(eval $(call content_stamp,place,$(ACQ_BUILD)/2_floorplan.odb $(PNR_COMMON) $(ACQ_RTL_LIST) flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl))
 $(eval $(call content_stamp,cts,$(ACQ_BUILD)/3_place.odb $(PNR_COMMON) flow/cts.tcl tools/hooks/cts.tcl))
 $(eval $(call content_stamp,grt,$(ACQ_BUILD)/4_cts.odb $(PNR_COMMON) flow/global_route.tcl))
 $(eval $(call content_stamp,route,$(ACQ_BUILD)/5_1_grt.odb $(PNR_COMMON) flow/detail_route.tcl))
@@ -77,3 +77,21 @@ $(HANDOFF_DIR)/acq_slow.lib $(HANDOFF_DIR)/acq_fast.lib $(HANDOFF_DIR)/acq.lef $
 	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) INPUT_DB=$(ACQ_BUILD)/6_final.odb SDC_FILE=constraints/acq_func.sdc \
 	    $(PNR_RUN) -log $(ACQ_BUILD)/logs/handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
 	done
+
+# Reset trees of the final layout, each corner and mode in a session of its own. Parasitics from the
+# sign-off run on the same layout where there is one, else the flow's own extraction.
+RESET_SPEF_DIR ?= build/signoff/acq/parasitics
+RESET_REPORT = $(ACQ_BUILD)/reports/reset_trees.txt
+
+reset-report: $(ACQ_BUILD)/6_final.odb flow/reset_report.tcl
+	rm -f $(RESET_REPORT)
+	for corner in slow fast; do \
+	  spef=$$(ls $(RESET_SPEF_DIR)/$${corner}_*.spef 2>/dev/null | head -1); \
+	  spef=$${spef:-$(ACQ_BUILD)/6_final.spef}; \
+	  for mode in func shift; do \
+	    CORNER=$$corner MODE_SDC=constraints/acq_$$mode.sdc SPEF=$$spef INPUT_DB=$(ACQ_BUILD)/6_final.odb \
+	      $(PNR_RUN) -log $(ACQ_BUILD)/logs/reset_$${corner}_$$mode.log flow/reset_report.tcl > /dev/null || exit 1; \
+	    sed -n '/^Reset trees/,$$p' $(ACQ_BUILD)/logs/reset_$${corner}_$$mode.log >> $(RESET_REPORT); \
+	  done; \
+	done
+	cat $(RESET_REPORT)
