@@ -2,8 +2,9 @@
 # Run in openroad on a DEF: DEF, SDC and optionally SPEF_SLOW and SPEF_FAST name the inputs.
 
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_MAX)] ? $::env(CLOCK_SKEW_MAX) : 0.35}]
-set early_min [expr {[info exists ::env(BANK_EARLY_MIN)] ? $::env(BANK_EARLY_MIN) : 0.3}]
-set early_max [expr {[info exists ::env(BANK_EARLY_MAX)] ? $::env(BANK_EARLY_MAX) : 0.9}]
+set early_min [expr {[info exists ::env(BANK_EARLY_MIN)] ? $::env(BANK_EARLY_MIN) : 0.8}]
+set early_max [expr {[info exists ::env(BANK_EARLY_MAX)] ? $::env(BANK_EARLY_MAX) : 1.4}]
+set early_fast_min [expr {[info exists ::env(BANK_EARLY_FAST_MIN)] ? $::env(BANK_EARLY_FAST_MIN) : 0.3}]
 set clocks {clk smp_clk ring_clk}
 
 proc result {name passed figure limit} {
@@ -15,13 +16,13 @@ proc result {name passed figure limit} {
 
 # A check that cannot measure fails, with every result line
 proc give_up {message} {
-  global clocks skew_limit early_min early_max
+  global clocks skew_limit early_min early_max early_fast_min
   puts "clock: ERROR: $message"
   foreach clock $clocks {
     result clock_skew_$clock 0 unread $skew_limit
   }
   result bank_early_slow 0 unread $early_min..$early_max
-  result bank_early_fast 0 unread 0
+  result bank_early_fast 0 unread $early_fast_min
   exit 1
 }
 
@@ -316,13 +317,13 @@ set slow [dict get $early slow]
 set fast [dict get $early fast]
 if {[llength $missing] || [llength $slow] != [llength $banks]} {
   result bank_early_slow 0 unread $early_min..$early_max
-  result bank_early_fast 0 unread 0
+  result bank_early_fast 0 unread $early_fast_min
 } else {
   set low [tcl::mathfunc::min {*}$slow]
   set high [tcl::mathfunc::max {*}$slow]
   result bank_early_slow [expr {$low >= $early_min && $high <= $early_max}] \
     [format %.3f..%.3f $low $high] $early_min..$early_max
   set low [tcl::mathfunc::min {*}$fast]
-  result bank_early_fast [expr {$low >= 0}] [format %.3f $low] 0
+  result bank_early_fast [expr {$low >= $early_fast_min}] [format %.3f $low] $early_fast_min
 }
 exit $failed

@@ -63,11 +63,13 @@ estimate_parasitics -placement
 
 # Memories above the leaves
 # Each memory's clock pin gets a buffer of its own beside the pin, fed from the level of the tree
-# that reaches its read register's leaf about 0.6 ns earlier at the slow corner, less the buffer's
-# own delay. The read path from the memory is the longest in the design, and the early clock pays
-# for it and for most of the memory's input hold.
-set memory_offset 0.6
-set memory_buffer_delay 0.12
+# that reaches its read register's leaf about 1.1 ns earlier at the slow corner, less the delay of
+# its tap and buffer. The read path from the memory is the longest in the design, and the early clock pays
+# for it and for the memory's input hold. The lead shrinks to about a third at the fast corner, and
+# only from about 0.9 ns on does that third, with the register's clock-to-output, cover the 0.37 ns DIN
+# hold without hold cells.
+set memory_offset 1.1
+set memory_buffer_delay 0.25
 
 proc clock_driver {pin} {
   set net [$pin getNet]
@@ -182,9 +184,17 @@ foreach pin $memory_pins {
   set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
   set buffer [new_buffer clock_buffer_$name sg13g2_buf_8 [um $x] [um $y]]
   set net [new_net clock_memory_$name]
-  [$buffer findITerm A] connect [$driver getNet]
   [$buffer findITerm X] connect $net
   $pin connect $net
+
+  # A tap beside the level's driver takes the long wire to the memory off the tree's own net, which
+  # would otherwise make every register below that level late
+  lassign [[$driver getInst] getLocation] tap_x tap_y
+  set tap [new_buffer clock_tap_$name sg13g2_buf_8 [um $tap_x] [um $tap_y]]
+  set tap_net [new_net clock_tap_$name]
+  [$tap findITerm A] connect [$driver getNet]
+  [$tap findITerm X] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
   lappend memory_report [list [$inst getName] [[$driver getNet] getName] $register_arrival $level_arrival]
 }
 foreach line $memory_report {
@@ -226,9 +236,9 @@ proc memory_offsets {name} {
 }
 
 # A memory short of the window moves one level up the tree, where the level has room, and the
-# offsets are timed again. Its buffer and wire take more than the 0.12 ns allowed above where
+# offsets are timed again. Its tap, buffer and wire take more than the 0.25 ns allowed above where
 # the level lies far from the memory.
-set offset_window {0.45 1.0}
+set offset_window {0.9 1.4}
 for {set pass 0} {$pass < 3} {incr pass} {
   set moved 0
   dict for {name level} $memory_levels {
@@ -240,9 +250,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
       if {[llength [$net getITerms]] - 1 < 8} break
     }
     if {$up >= [llength $levels]} continue
-    set buffer_input [[$block findInst clock_buffer_[string map {\\ "" [ _ ] _ . _} $name]] findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $net
+    set tap [$block findInst clock_tap_[string map {\\ "" [ _ ] _ . _} $name]]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $net
+    $tap setLocation {*}[[[lindex $levels $up] getInst] getLocation]
     dict set memory_levels $name [list $levels $up]
     incr moved
   }

@@ -7,14 +7,11 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 set block [ord::get_db_block]
-set rules $platform/rcx_patterns.rules
-set spef $::env(RESULTS_DIR)/5_3_eco.spef
+source [file join [file dirname [info script]] extract.tcl]
 
-# The timer reads the extraction back as a SPEF
+# The timer reads the extraction back as a SPEF for each corner
 proc extract {} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::spef
-  read_spef $::spef
+  extract_corners $::env(RESULTS_DIR)/5_3_eco
 }
 
 proc timing_summary {title} {

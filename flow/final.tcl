@@ -11,9 +11,8 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source [file join [file dirname [info script]] extract.tcl]
+extract_corners $::env(RESULTS_DIR)/6_final
 puts "Final, extracted"
 report_design_area
 report_worst_slack -max -digits 3

@@ -56,6 +56,19 @@ proc reset_root {unit} {
   error "no select mux found behind [plain_name $stage]"
 }
 
+# A buffer never stands on a memory: a spot inside one, or within 10 um of it, moves to the nearer
+# of the memory's top and bottom edges, where the bands are
+proc free_spot {x y} {
+  set halo [expr {10 * $::dbu}]
+  foreach box $::memory_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min - $halo && $x < $x_max + $halo && $y > $y_min - $halo && $y < $y_max + $halo} {
+      set y [expr {$y - $y_min < $y_max - $y ? $y_min - $halo : $y_max + $halo}]
+    }
+  }
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
 proc centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -91,6 +104,13 @@ proc node {x y pin} {
 }
 
 set site_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set memory_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend memory_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set core_middle [[$block getCoreArea] yCenter]
 set tree_nets {}
 
@@ -146,6 +166,7 @@ foreach unit $reset_units {
       set y [expr {$y / [llength $group]}]
       set name "reset_${unit}_${level}_$index"
       set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+      lassign [free_spot $x $y] x y
       $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - $site_height / 2}]
       $buffer setPlacementStatus PLACED
       set net [odb::dbNet_create $block $name]
@@ -212,7 +233,8 @@ foreach name $tree_nets {
       }
       set chain "${name}_repeat_${repeated}_$step"
       set buffer [odb::dbInst_create $block $repeater "${chain}_buffer"]
-      $buffer setLocation [expr {int($x) - [$repeater getWidth] / 2}] [expr {int($y) - $site_height / 2}]
+      lassign [free_spot $x $y] x y
+      $buffer setLocation [expr {$x - [$repeater getWidth] / 2}] [expr {$y - $site_height / 2}]
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $from
       set from [odb::dbNet_create $block $chain]
