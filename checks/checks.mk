@@ -79,3 +79,12 @@ own-checks:
 
 own-checks-test:
 	OPENROAD="$(OWN_OPENROAD)" PYTHON=$(OWN_PYTHON) sh checks/test_checks.sh
+
+# Hand-off views against the final layout, the port budgets and the cell list. It needs make handoff
+# on the same layout, so it stays out of own-checks, which CI runs before any hand-off.
+VIEWS_DIR ?= $(ACQ_BUILD)/handoff
+
+.PHONY: check-views
+check-views:
+	$(OWN_PYTHON) checks/views.py --handoff $(VIEWS_DIR) --def $(OWN_DEF) $(OWN_LEFS) \
+	  $(addprefix --liberty ,$(call OWN_VIEW,dict get $$liberty slow)) $(addprefix --macro ,$(KIT_MACROS))

@@ -147,5 +147,109 @@ done
 run clocks-missing env DEF="$work/missing.def" SDC=constraints/acq_func.sdc $OPENROAD checks/clock_report.tcl
 judge clocks-missing bank_early_slow unread
 
+# hand-off views, each damaged in a copy
+handoff=${HANDOFF_DIR:-$BUILD/handoff}
+view_libs=$(echo 'source flow/views.tcl; puts [dict get $liberty slow]' | tclsh | sed 's/ / --liberty /g; s/^/--liberty /')
+views() {
+    $PYTHON checks/views.py --handoff "$handoff" --def "$def" $lefs $view_libs \
+        --macro RM_IHPSG13_1P_512x64_c2_bm_bist --macro RM_IHPSG13_1P_256x16_c2_bm_bist "$@"
+}
+view_damage() {
+    $PYTHON - "$@" <<'EOF'
+import re
+import sys
+
+kind, source, target = sys.argv[1:4]
+with open(source) as handle:
+    text = handle.read()
+
+
+def block(start, stop):
+    begin = text.index(start)
+    return begin, text.index(stop, begin)
+
+
+def shifted(part, tables, amount):
+    # every number of the named tables moves by the amount
+    def bump(match):
+        return re.sub(r"-?\d+\.\d+", lambda number: f"{float(number.group()) + amount:.5f}", match.group())
+    return re.sub(r"(?:%s)\(\w+\) \{\s*values\([^)]*\)" % "|".join(tables), bump, part)
+
+
+if kind == "slide-pin":
+    begin, end = block("  PIN clk\n", "  END clk\n")
+    part = re.sub(r"RECT  (\S+) (\S+) (\S+)", lambda m: f"RECT  {float(m[1]) + 10:.2f} {m[2]} {float(m[3]) + 10:.2f}",
+                  text[begin:end])
+elif kind == "pin-edge":
+    begin, end = block("  PIN pk_ready\n", "  END pk_ready\n")
+    part = re.sub(r"RECT  (\S+) \S+ (\S+) \S+ ;", r"RECT  \1 0 \2 0.72 ;", text[begin:end])
+elif kind == "obs-gap":
+    begin, end = block("    LAYER Metal3 ;\n     RECT", "\n    LAYER")
+    part = re.sub(r"RECT  0 0 (\S+)", lambda m: f"RECT  0 0 {float(m[1]) / 2:.2f}", text[begin:end])
+elif kind == "topmetal2":
+    begin, end = block("  OBS\n", "  OBS\n")
+    end = begin + len("  OBS\n")
+    part = "  OBS\n    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;\n"
+elif kind == "supply":
+    begin, end = block("  PIN VDD\n", "  END VDD\n")
+    part = re.sub(r"\n +RECT [^\n]*", "", text[begin:end], count=1)
+elif kind == "antenna":
+    begin, end = block("  PIN pk_ready\n", "  END pk_ready\n")
+    part = re.sub(r"\n +ANTENNAGATEAREA [^\n]*", "", text[begin:end])
+elif kind == "truncated":
+    begin, end = len(text) // 2, len(text)
+    part = ""
+elif kind == "late-output":
+    begin, end = block('pin("pk_data[0]")', "pin(")
+    end = text.index("pin(", begin + 1)
+    part = shifted(text[begin:end], ["cell_rise", "cell_fall"], 3.0)
+elif kind == "late-setup":
+    begin, end = block('pin("pk_ready")', "pin(")
+    end = text.index("pin(", begin + 1)
+    part = shifted(text[begin:end], ["rise_constraint", "fall_constraint"], 3.0)
+else:
+    sys.exit(f"unknown damage {kind}")
+with open(target, "w") as handle:
+    handle.write(text[:begin] + part + text[end:])
+EOF
+}
+
+for kind in slide-pin pin-edge obs-gap topmetal2 supply antenna truncated; do
+    view_damage $kind "$handoff/acq.lef" "$work/$kind.lef"
+done
+run views-slid-pin views --items lef --lef-view "$work/slide-pin.lef"
+judge views-slid-pin views_lef_pins measured
+run views-pin-edge views --items lef --lef-view "$work/pin-edge.lef"
+judge views-pin-edge views_lef_edges measured
+run views-obs-gap views --items lef --lef-view "$work/obs-gap.lef"
+judge views-obs-gap views_lef_obstructions measured
+run views-topmetal2 views --items lef --lef-view "$work/topmetal2.lef"
+judge views-topmetal2 views_lef_topmetal2 measured
+run views-supply views --items lef --lef-view "$work/supply.lef"
+judge views-supply views_lef_supply measured
+run views-antenna views --items lef --lef-view "$work/antenna.lef"
+judge views-antenna views_lef_antenna measured
+run views-lef-truncated views --items lef --lef-view "$work/truncated.lef"
+judge views-lef-truncated views_lef_pins unread
+
+view_damage late-output "$handoff/acq_slow.lib" "$work/late_output.lib"
+view_damage late-setup "$handoff/acq_slow.lib" "$work/late_setup.lib"
+run views-late-output views --items lib --lib-slow "$work/late_output.lib"
+judge views-late-output views_budget_pk_data measured
+judge views-late-output views_lib_slow_timer measured
+run views-late-setup views --items lib --lib-slow "$work/late_setup.lib"
+judge views-late-setup views_budget_pk_ready measured
+run views-fast-as-slow views --items lib --lib-fast "$handoff/acq_slow.lib"
+judge views-fast-as-slow views_lib_fast_corner measured
+judge views-fast-as-slow views_lib_fast_timer measured
+run views-lib-missing views --items lib --lib-fast "$work/missing.lib"
+judge views-lib-missing views_lib_fast_corner unread
+
+# The project's own SDC sources the sign-off's helper, which a hand-off SDC must not need
+run views-sdc-helper views --items sdc --sdc func=constraints/acq_func.sdc
+judge views-sdc-helper views_sdc_func measured
+run views-netlist-offlist views --items cells --netlist "$work/offlist.v"
+judge views-netlist-offlist views_netlist_cells measured
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -127,3 +127,13 @@ scheme = "other"
 from = ["rst_n", "smp_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so the tester drives every register's clear directly"
+
+# Abstract and timing views for the neighbouring blocks, written by make handoff and copied by
+# make views
+[[rebuilt]]
+committed = "views/acq.lef"
+built = "build/acq/handoff/acq.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/acq/handoff/*.lib"
