@@ -78,7 +78,8 @@
    "+test=resets",
    "+test=resets_together",
    "+test=reset_sweep",
-   "+test=review"
+   "+test=review",
+   "+test=strong"
   ]
  },
  "spec": "doc/specification.rst",

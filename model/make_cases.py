@@ -122,6 +122,34 @@ def synthesize(block_count, code, code_phase, doppler_hz, amplitude, sigma, seed
     return blocks
 
 
+def synthesize_paths(block_count, code, paths, sigma, seed):
+    """Blocks of 4-bit samples of several paths plus Gaussian noise.
+
+    Each path is (code phase of sample 0 of block 0, Doppler in Hz, amplitude, carrier phase).
+    """
+    generator = random.Random(seed)
+    length = len(code)
+    blocks = []
+    for number in range(block_count):
+        block = []
+        for k in range(model.BLOCK_SAMPLES):
+            t = number * model.BLOCK_SAMPLES + k
+            sample_i = generator.gauss(0.0, sigma)
+            sample_q = generator.gauss(0.0, sigma)
+            for code_phase, doppler_hz, amplitude, carrier_phase in paths:
+                chip = code[(code_phase + t) % length]
+                angle = carrier_phase + 2 * math.pi * doppler_hz / SAMPLE_RATE * t
+                sample_i += amplitude * chip * math.cos(angle)
+                sample_q += amplitude * chip * math.sin(angle)
+            block.append((quantize(sample_i), quantize(sample_q)))
+        blocks.append(block)
+    return blocks
+
+
+def constant_blocks(block_count, sample_i, sample_q):
+    return [[(sample_i, sample_q)] * model.BLOCK_SAMPLES for _ in range(block_count)]
+
+
 def zero_blocks(block_count):
     return [[(0, 0)] * model.BLOCK_SAMPLES for _ in range(block_count)]
 
@@ -130,7 +158,7 @@ def zero_blocks(block_count):
 
 class Case:
     def __init__(self, name, mode, coh_m1, nc_m1, first, lanes, code_words, blocks,
-                 outcome=model.OUTCOME_DONE, spacing=NOMINAL_SPACING):
+                 outcome=model.OUTCOME_DONE, spacing=NOMINAL_SPACING, period=0):
         self.name = name
         self.mode = mode
         self.coh_m1 = coh_m1
@@ -141,11 +169,18 @@ class Case:
         self.blocks = blocks
         self.outcome = outcome
         self.spacing = spacing
+        self.period = period
         self.count = model.search_blocks(coh_m1, nc_m1)
         self.notes = []
 
+    def searched_blocks(self):
+        """The search's blocks. With a period, the blocks after F repeat with that period."""
+        if not self.period:
+            return self.blocks[self.first:self.first + self.count]
+        return [self.blocks[self.first + number % self.period] for number in range(self.count)]
+
     def expected(self):
-        searched = self.blocks[self.first:self.first + self.count]
+        searched = self.searched_blocks()
         return model.expected_results(self.mode, self.coh_m1, self.nc_m1, self.lanes,
                                       self.code_words, searched, self.first, self.outcome)
 
@@ -325,6 +360,93 @@ def overrun_case(lane_count):
     return case
 
 
+def seven_peaks_case(lane_count, seed=8013):
+    # One lane sees a direct path and an echo of PRN 2, and another satellite lies in a far bin.
+    # The strong lane then holds seven of the eight peaks, and its list of eight takes new sums at
+    # every place as the two correlation peaks arrive.
+    mode = model.MODE_GPS
+    code_words = code_image(gps_ca_code(2))
+    code = model.code_samples(mode, code_words)
+    length = len(code)
+    first = 1
+    strong_lane = lane_count - 3
+    other_lane = (strong_lane + lane_count // 2) % lane_count
+    spacing_hz = 50000.0
+    dopplers = [(lane - strong_lane) * spacing_hz for lane in range(lane_count)]
+    search_phase = 1500
+    lanes = [(freq_word(doppler), search_phase) for doppler in dopplers]
+
+    def code_phase(hypothesis):
+        return (search_phase + hypothesis - first * model.BLOCK_SAMPLES) % length
+
+    paths = [
+        (code_phase(301), dopplers[strong_lane], 2.4, 0.7),
+        (code_phase(350), dopplers[strong_lane], 1.9, 2.9),
+        (code_phase(436), dopplers[other_lane], 1.3, 4.1),
+    ]
+    coh_m1 = 3
+    blocks = synthesize_paths(first + coh_m1 + 1, code, paths, 1.6, seed)
+    case = Case("seven_peaks", mode, coh_m1, 0, first, lanes, code_words, blocks)
+    case.strong_lane = strong_lane
+    case.notes.append("direct path at hypothesis 301 and echo at 350 in lane %d, a weaker satellite in lane %d"
+                      % (strong_lane, other_lane))
+    return case
+
+
+def strong_case(lane_count):
+    # Full-scale constant samples against a flat code give every hypothesis a sum of about 1,188
+    # a block. Each block is a dump, and the stored sums of every lane pass 2^18 before the last
+    # block reads them back. The carrier word steps by 2^17 from the FREQ 0 lane, which keeps
+    # the lanes apart by a few hundred.
+    mode = model.MODE_GPS
+    first = 1
+    lanes = [(((lane - 3) << 17) & 0xFFFFFFFF, 97 * lane) for lane in range(lane_count)]
+    case = Case("strong", mode, 0, 223, first, lanes, [0] * 256, constant_blocks(first + 1, -8, -8),
+                period=1)
+    case.notes.append("constant samples of -8, flat code, 224 one-block dumps")
+    case.read_back_range = (1 << 18, 1 << 19)
+    return case
+
+
+def saturation_case(lane_count):
+    # The fastest search that saturates (see the model's notes), run two dumps longer. Lane 3
+    # saturates at the 214th of 216 dumps and then adds to a saturated sum twice, lanes 2 and 4 at
+    # the last dump, and the others stay below.
+    mode = model.MODE_GPS
+    first = 1
+    lanes = [(((lane - 3) << 14) & 0xFFFFFFFF, 0) for lane in range(lane_count)]
+    case = Case("saturation", mode, 65, 215, first, lanes, [0] * 256, constant_blocks(first + 1, -8, -8),
+                period=1)
+    case.notes.append("constant samples of -8, flat code, 216 dumps of 66 blocks")
+    case.write_sums = True
+    return case
+
+
+def check_strong_lane(case, expected):
+    """Seven of the eight peaks must lie in the strong lane. At 6 lanes it holds only six."""
+    if not hasattr(case, "strong_lane") or len(case.lanes) < 7:
+        return
+    held = sum(1 for _, lane, _ in expected.peaks if lane == case.strong_lane)
+    if held != 7:
+        raise SystemExit("%s: lane %d holds %d of the eight peaks, expected 7" % (case.name, case.strong_lane, held))
+
+
+def check_sums_before_last_block(case):
+    """Every stored sum of every lane must lie in the case's range when the last block reads it."""
+    if not hasattr(case, "read_back_range"):
+        return
+    shorter = Case(case.name, case.mode, case.coh_m1, case.nc_m1 - 1, case.first, case.lanes,
+                   case.code_words, case.blocks, period=case.period)
+    sums, _ = model.run_search(case.mode, shorter.coh_m1, shorter.nc_m1, case.lanes, case.code_words,
+                               shorter.searched_blocks())
+    low = min(min(lane_sums) for lane_sums in sums)
+    high = max(max(lane_sums) for lane_sums in sums)
+    bottom, top = case.read_back_range
+    if low < bottom or high >= top:
+        raise SystemExit("%s: stored sums before the last block run from %d to %d, outside %d to %d"
+                         % (case.name, low, high, bottom, top - 1))
+
+
 def build_cases(lane_count):
     return [
         workload_case(lane_count),
@@ -335,7 +457,14 @@ def build_cases(lane_count):
         tie_lanes_case(lane_count),
         overrun_case(lane_count),
         word_ends_case(lane_count),
+        seven_peaks_case(lane_count),
+        strong_case(lane_count),
     ]
+
+
+# The saturation case takes the model about ten minutes, so it is written only on request
+def build_long_cases(lane_count):
+    return [saturation_case(lane_count)]
 
 
 # Files
@@ -362,6 +491,7 @@ def write_case(case, expected, directory):
         expected.outcome,
         int(expected.saturated),
         case.spacing,
+        case.period,
     ]
     params += [0] * (PARAM_WORDS - len(params))
     write_lines(os.path.join(directory, "params.hex"), ["%08x" % word for word in params])
@@ -382,6 +512,11 @@ def write_case(case, expected, directory):
 
     write_lines(os.path.join(directory, "report.hex"), ["%08x" % word for word in expected.report])
     write_lines(os.path.join(directory, "ring.hex"), ["%04x" % word for word in expected.registers])
+
+    # Final sums of every lane, lane 0 first, for a check of the stored values
+    if getattr(case, "write_sums", False):
+        write_lines(os.path.join(directory, "sums.hex"),
+                    ["%06x" % value for lane_sums in expected.sums for value in lane_sums])
 
 
 def describe(case, expected):
@@ -413,14 +548,18 @@ def main():
     parser.add_argument("--lanes", type=int, default=10, help="LANES of the design (default 10)")
     parser.add_argument("--out", default="tests/cases", help="folder that receives one folder per case")
     parser.add_argument("--quiet", action="store_true", help="do not print the expected peaks")
+    parser.add_argument("--long", action="store_true", help="write only the long cases (saturation)")
     arguments = parser.parse_args()
     if not 6 <= arguments.lanes <= 12:
         parser.error("--lanes must be 6 to 12")
 
     started = time.time()
-    for case in build_cases(arguments.lanes):
+    cases = build_long_cases(arguments.lanes) if arguments.long else build_cases(arguments.lanes)
+    for case in cases:
         expected = case.expected()
         check_true_peak(case, expected)
+        check_strong_lane(case, expected)
+        check_sums_before_last_block(case)
         write_case(case, expected, os.path.join(arguments.out, case.name))
         if not arguments.quiet:
             print(describe(case, expected))

@@ -13,7 +13,8 @@ import make_cases
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
-CASE_NAMES = ("workload", "wrap_gps", "wrap_b1i", "wrap_e1", "word_ends", "ties", "tielanes", "overrun")
+CASE_NAMES = ("workload", "wrap_gps", "wrap_b1i", "wrap_e1", "word_ends", "ties", "tielanes", "overrun",
+              "seven_peaks", "strong")
 
 
 def constant_blocks(count, sample_i, sample_q):
@@ -363,6 +364,7 @@ def check_case(directory):
     """Recompute a case folder with the model and compare its expected files."""
     params = read_hex(os.path.join(directory, "params.hex"))
     mode, coh_m1, nc_m1, _, first, block_count, lane_count, report_count, outcome, saturated = params[:10]
+    period = params[11]
     lane_words = read_hex(os.path.join(directory, "lanes.hex"))
     lanes = [(lane_words[2 * lane], lane_words[2 * lane + 1]) for lane in range(lane_count)]
     code_words = read_hex(os.path.join(directory, "code.hex"))
@@ -370,8 +372,11 @@ def check_case(directory):
     assert len(samples) == block_count * model.BLOCK_SAMPLES
     blocks = [samples[index:index + model.BLOCK_SAMPLES] for index in range(0, len(samples), model.BLOCK_SAMPLES)]
     count = model.search_blocks(coh_m1, nc_m1)
-    expected = model.expected_results(mode, coh_m1, nc_m1, lanes, code_words, blocks[first:first + count],
-                                      first, outcome)
+    if period:
+        searched = [blocks[first + number % period] for number in range(count)]
+    else:
+        searched = blocks[first:first + count]
+    expected = model.expected_results(mode, coh_m1, nc_m1, lanes, code_words, searched, first, outcome)
     report = read_hex(os.path.join(directory, "report.hex"))
     registers = read_hex(os.path.join(directory, "ring.hex"))
     assert len(code_words) == 256 and report_count == len(report) == 20 and len(registers) == 31
@@ -382,6 +387,10 @@ def check_case(directory):
         assert seen == wanted, "%s: register 0x%02x is %04x, model gives %04x" % (directory, 0x40 + index, seen, wanted)
     if outcome == model.OUTCOME_DONE:
         check_packet(report)
+    sums_path = os.path.join(directory, "sums.hex")
+    if os.path.exists(sums_path):
+        wanted = [value for lane_sums in expected.sums for value in lane_sums]
+        assert read_hex(sums_path) == wanted, "%s: sums.hex differs from the model" % directory
 
 
 def test_written_case_reads_back():

@@ -66,3 +66,94 @@ Survivor   Mutant                                              Why no run catche
 102, 103,  control draw: lane 2 pipeline clear, sorter         not analysed, since the control bar was met
 111        compare bit 20, lane 11 PHASE select
 =========  ==================================================  ===============================================
+
+Survivors answered
+------------------
+
+We ran ``signoff run signoff/acq.toml --only
+lock,design,bench,mutants,coverage`` before the changes below
+(``build/signoff/tests_before``) and after them
+(``build/signoff/tests_work``). Both drew the same mutants, and the first
+left the seven survivors listed above.
+
+Survivors 2 and 103 both sit in lane 9's list of eight in the sorter, not in
+lane 2 as the flat index suggests, because the mutation check's netlist
+holds the lists highest lane first. ``list_value[550]`` is bit 22 of entry 1
+and ``below[20]`` the compare of entry 3, which the report words of the two
+mutants confirm. We added the ``seven_peaks`` case, in which a direct path
+and an echo of one satellite arrive in lane 9 at hypotheses 301 and 350, so
+that lane 9 holds seven of the eight peaks and its list takes new sums at
+every place. Both mutants then give wrong peaks::
+
+    report word 4: got 000003a3, expected 00000301
+    report word 8: got 00000201, expected 00000283
+
+Survivor 13 drops bit 18 at the data pin of lane 3's bank, so the sorter
+still sees the right sum and the fault shows only when a stored sum of 2^18
+or more is read back. The ``strong`` case has 224 one-block dumps of
+full-scale samples on a flat code. The model shows that every stored sum of
+every lane lies between 2^18 and 2^19 before the last block, and the
+mutant's lane 3 then falls out of the peaks::
+
+    report word 2: got 00040f18, expected 00040f80
+    ERROR at 2587933.900 ns: strong: 17 report words differ from case strong
+
+The two cases run one after the other in the new run ``strong``, the twelfth
+and last that the bench may have. It takes 13.6 s and brings all runs
+together from 48 s to 64 s, over the 40 s that the sign-off asks for. The
+sign-off only notes this, but each mutation check now takes about two
+minutes longer.
+
+Saturation is reached only after 14,124 blocks, about 150 ms of simulated
+time and a quarter of an hour in Verilator. A sign-off bench may not reach
+into the design to preload the banks, so the search has to run in full, and
+it runs outside the sign-off as ``make bench-saturation`` (``tb/bench.mk``)
+on the ``saturation`` case.
+That run passed in 874 s, with ``SAT`` in the header and in ``RES_STATUS``,
+the report, the result registers and all 512 final sums of each lane equal
+to the model's. On a copy of the case that expects ``SAT`` clear and one
+other sum it failed on all three (``make bench-saturation-test``)::
+
+    ERROR at 153345813.446 ns: lane 3 hypothesis 0 stores ffffff, expected fffffe
+    ERROR at 153354933.900 ns: saturation: 1 report words differ from case saturation
+    ERROR at 153364293.900 ns: saturation: 1 result registers differ (case saturation, outcome 1)
+
+Since it is not a sign-off run, it kills nothing in the sign-off's figures.
+
+Survivors 4, 17 and 111 change nothing at the ports, and ``make
+mutant-proofs`` now proves a property for each in SymbiYosys. The proof of
+111 runs the configuration loader and the sequencer into lane 11's PHASE
+register. The survivor writes the held bus after lane 11's own word, which
+is the last of every copy, so the register holds the right value at every
+go. The four tasks take 12 s together, and each fails on a damaged copy
+(``make mutant-proofs-test``). *Testbench of acq*, section Mutants that no
+run can catch, gives each property and why it is enough.
+
+Survivor 102 leaves lane 2's pipeline running after a stop. Its three or
+four hypotheses in flight write bank words that the next search's first
+block overwrites before any read, and send final sums that reach the sorter
+within 16 core cycles of the stop. The sorter is cleared by the next START.
+In simulation, with STARTs sent back to back behind an ABORT in the last
+block's sweep, that clear came 52 core cycles after the stop, so no run can
+catch it. A proof would have to take in the ring node on its own clock, and
+survivor 102 stays open.
+
+===========================================  ========  ========
+Figure                                       Before    After
+===========================================  ========  ========
+Bench runs                                   11        12
+Bench items passed                           16 / 16   17 / 17
+Bench run time, all runs (sign-off)          48 s      64 s
+Mutants caught, overall draw of 30           26 (87%)  28 (93%)
+Mutants caught, control draw of 20           17 (85%)  18 (90%)
+Survivors left                               7         4
+Survivors proved to change no port           0         3
+Mutation check time                          1,045 s   1,174 s
+Coverage, lines                              98.7%     98.7%
+Coverage, branches                           98.9%     98.9%
+===========================================  ========  ========
+
+Not checked: survivor 102 has neither a test nor a proof. The saturation
+run and the proofs are outside the sign-off, so the saturation lines stay
+uncovered in its coverage figures and the three proved survivors still count
+as survivors there.

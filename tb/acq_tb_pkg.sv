@@ -132,6 +132,7 @@ package acq_tb_pkg;
     // Case files
 
     string case_name = "";
+    string case_root = "tests/cases/";
     logic [31:0] case_params [0:15];
     logic [31:0] case_lane_words [0:2*MAX_LANES-1];
     logic [15:0] case_code [0:255];
@@ -148,6 +149,7 @@ package acq_tb_pkg;
     int case_outcome = 0;
     int case_sat = 0;
     int case_spacing = 4;
+    int case_period = 0;
     int case_search_blocks = 1;
 
     task automatic load_case(input string name);
@@ -186,17 +188,20 @@ package acq_tb_pkg;
       case_outcome = case_params[8];
       case_sat = case_params[9];
       case_spacing = case_params[10];
+      case_period = case_params[11];
       case_search_blocks = (case_coh_m1 + 1) * (case_nc_m1 + 1);
       if (case_params[7] != REPORT_WORDS || case_lanes < 6 || case_lanes > MAX_LANES ||
           case_blocks < case_first + 1 || case_blocks > MAX_CASE_BLOCKS || case_mode > 3 ||
           case_coh_m1 > 255 || case_nc_m1 > 255 || case_spacing < 1 || case_spacing > 64 ||
+          case_period < 0 || case_period > case_search_blocks ||
           !(case_code_words inside {64, 128, 256}))
         fail($sformatf("case %s: unreadable parameters", name));
       if (case_outcome == OUTCOME_DONE && (case_report[0][31] !== 1'b1 || case_report[0][30] != case_sat[0]))
         fail($sformatf("case %s: report header unreadable", name));
       if (case_ring[0] === 16'hFFFF)
         fail($sformatf("case %s: ring results unreadable", name));
-      if (case_outcome == OUTCOME_DONE && case_first + case_search_blocks > case_blocks)
+      if (case_outcome == OUTCOME_DONE &&
+          case_first + (case_period != 0 ? case_period : case_search_blocks) > case_blocks)
         fail($sformatf("case %s: samples.hex holds too few blocks", name));
       if (errors > errors_before) begin
         $display("BENCH FAIL");
@@ -212,7 +217,7 @@ package acq_tb_pkg;
 
     // Case file with the number of values it must hold
     task automatic read_case(input string name, input string file, input int count);
-      read_hex({"tests/cases/", name, "/", file});
+      read_hex({case_root, name, "/", file});
       if (hex_words.size() != count)
         fail($sformatf("case %s: %s holds %0d values, expected %0d", name, file, hex_words.size(), count));
     endtask
@@ -256,7 +261,9 @@ package acq_tb_pkg;
     // Stream block b plays case block F + (b - base) mod N from block base on,
     // and the case's own blocks (or noise past them) before it. A search that
     // starts in a block b >= base with (b - base) mod N = 0 therefore sees the
-    // case's search blocks, and only its first block number differs.
+    // case's search blocks, and only its first block number differs. A case
+    // with a period P holds only P blocks after F, which repeat through the
+    // search.
 
     bit smp_on = 1'b0;
     int smp_spacing = 4;
@@ -284,9 +291,11 @@ package acq_tb_pkg;
       int offset;
       block_number = index / BLOCK;
       offset = int'(index % BLOCK);
-      if (block_number >= smp_base)
-        case_block = case_first + (block_number - smp_base) % case_search_blocks;
-      else if (block_number < case_blocks)
+      if (block_number >= smp_base) begin
+        case_block = (block_number - smp_base) % case_search_blocks;
+        if (case_period != 0) case_block = case_block % case_period;
+        case_block = case_first + case_block;
+      end else if (block_number < case_blocks)
         case_block = block_number;
       else
         return junk_byte(index);
@@ -2283,6 +2292,40 @@ package acq_tb_pkg;
     endtask
 
     // ---------------------------------------------------------------------------
+    // strong: one lane holds seven of the eight peaks (seven_peaks), and the
+    // stored sums of every lane pass 2^18 before the last block reads them back
+    // (strong)
+
+    task automatic test_strong();
+      string names [2];
+      real started;
+      names = '{"seven_peaks", "strong"};
+      foreach (names[index]) begin
+        smp_on = 1'b0;
+        enter_resets(1'b0, 1'b1, 1'b0, started);
+        setup_case(names[index], names[index]);
+        smp_base = case_first;
+        smp_spacing = case_spacing;
+        smp_on = 1'b1;
+        release_sample_reset();
+        search_and_check(names[index]);
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // saturation: the fastest search that saturates, two dumps longer, about
+    // 153 ms of simulated time. It is not a sign-off run.
+
+    task automatic test_saturation();
+      setup_case("saturation", "saturation");
+      smp_base = case_first;
+      smp_spacing = case_spacing;
+      smp_on = 1'b1;
+      release_sample_reset();
+      search_and_check("saturation");
+    endtask
+
+    // ---------------------------------------------------------------------------
 
     function new(virtual acq_tb_if port);
       this.port = port;
@@ -2300,9 +2343,12 @@ package acq_tb_pkg;
       if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
       case (test_name)
         "ring_reset", "core_reset_start", "reset_sweep": watchdog_ns = 8.0e6;
+        "strong": watchdog_ns = 4.0e6;
+        "saturation": watchdog_ns = 1.7e8;
         default: watchdog_ns = 2.0e6;
       endcase
       if ($value$plusargs("watchdog_us=%s", text)) watchdog_ns = 1000.0 * text.atoreal();
+      if ($value$plusargs("cases=%s", text)) case_root = {text, "/"};
       $display("acq_tb: test %s, clk period %0.3f ns", test_name, clk_period);
       clear_history();
       fork
@@ -2331,6 +2377,8 @@ package acq_tb_pkg;
         "resets_together": test_resets_together();
         "reset_sweep": test_reset_sweep();
         "review": test_review();
+        "strong": test_strong();
+        "saturation": test_saturation();
         default: fail({"unknown test ", test_name});
       endcase
       wait_ring_cycles(4);

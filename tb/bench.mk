@@ -1,0 +1,103 @@
+# Bench runs outside the sign-off, and the proofs of the mutants that no port shows
+
+PDK_ROOT ?= /opt/pdk
+BENCH_DIR ?= build/bench
+BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS := $(BENCH_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                $(BENCH_SRAM)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+                $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                tb/sim_clock_gate.sv
+BENCH_SOURCES := $(shell sed -e 's/\#.*//' rtl/files.f) \
+                 tb/acq_tb_pkg.sv tb/acq_tb_if.sv tb/acq_tb.sv tb/acq_sums_check.sv
+BENCH_PERIOD_NS ?= 7.692
+
+.PHONY: bench-saturation bench-saturation-test
+
+# The sign-off runs the bench in Verilator, so the long runs do too
+$(BENCH_DIR)/obj/bench: $(BENCH_SOURCES) tb/sim_clock_gate.sv
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module acq_tb -Itb -Irtl $(BENCH_MODELS) $(BENCH_SOURCES) \
+	  --Mdir $(BENCH_DIR)/obj -o bench -j 4 > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+# Saturation of the noncoherent sum, about 15 minutes. Passes on BENCH PASS with no error and with
+# all 512 final sums of every lane checked.
+bench-saturation: $(BENCH_DIR)/obj/bench
+	/usr/bin/time -f "saturation run: %e s wall" -o $(BENCH_DIR)/saturation_time.txt \
+	  $< +test=saturation +period_ns=$(BENCH_PERIOD_NS) +sums=tests/cases/saturation/sums.hex \
+	  > $(BENCH_DIR)/saturation.log 2>&1 || true
+	cat $(BENCH_DIR)/saturation_time.txt
+	grep -E "^ERROR|^BENCH|^SUMS|finished" $(BENCH_DIR)/saturation.log | head -30
+	grep -q "^BENCH PASS" $(BENCH_DIR)/saturation.log
+	! grep -q "ERROR" $(BENCH_DIR)/saturation.log
+	test $$(grep -c "^SUMS lane [0-9]*: 512 checked, 0 wrong" $(BENCH_DIR)/saturation.log) -eq $(LANES)
+
+# The same run on a copy of the case that expects SAT clear and one other sum in lane 3. It must
+# fail on the header, on RES_STATUS and on that sum, and takes another 15 minutes.
+BENCH_BAD_CASES ?= $(BENCH_DIR)/bad_cases
+
+bench-saturation-test: $(BENCH_DIR)/obj/bench
+	rm -rf $(BENCH_BAD_CASES)
+	mkdir -p $(BENCH_BAD_CASES)
+	cp -r tests/cases/saturation $(BENCH_BAD_CASES)/
+	sed -i '11s/^00000001$$/00000000/' $(BENCH_BAD_CASES)/saturation/params.hex
+	sed -i '2s/^c/8/' $(BENCH_BAD_CASES)/saturation/report.hex
+	sed -i '2s/^0009$$/0001/' $(BENCH_BAD_CASES)/saturation/ring.hex
+	sed -i '1538s/^ffffff$$/fffffe/' $(BENCH_BAD_CASES)/saturation/sums.hex
+	$< +test=saturation +period_ns=$(BENCH_PERIOD_NS) +cases=$(BENCH_BAD_CASES) \
+	  +sums=$(BENCH_BAD_CASES)/saturation/sums.hex > $(BENCH_DIR)/saturation_bad.log 2>&1 || true
+	grep -E "^ERROR|^BENCH|^SUMS lane 3" $(BENCH_DIR)/saturation_bad.log | head -12
+	grep -q "^BENCH FAIL" $(BENCH_DIR)/saturation_bad.log
+	grep -q "report words differ" $(BENCH_DIR)/saturation_bad.log
+	grep -q "result registers differ" $(BENCH_DIR)/saturation_bad.log
+	grep -q "^SUMS lane 3: 512 checked, 1 wrong" $(BENCH_DIR)/saturation_bad.log
+	@echo "the saturation run fails on the damaged case, as it must"
+
+# Proofs that three survivors of the mutation check change nothing at the ports: lane 11's sample
+# counter without its reset, the front end's dump flag loaded on every cycle, and lane 11's PHASE
+# write select inverted. Each survivor is the RTL with its patch from tb/proofs applied. Passes
+# only when every task proves its property.
+PROOF_DIR ?= build/proofs
+PROOF_RTL := acq_sync acq_pipe acq_clock_gate acq_bank_sram acq_cfg acq_seq acq_lane acq_smp_front
+PROOF_CHECKS := cell_stubs lane_count_check lane_dump_check front_dump_check phase_select_top
+PROOF_TASKS := count front lane phase
+
+.PHONY: mutant-proofs mutant-proofs-test
+
+# Sources without the concurrent assertions, which the proof front end does not read, and the survivors
+define proof_sources
+	rm -rf $(1)
+	mkdir -p $(1)/src
+	for name in $(PROOF_RTL); do sed '/^ *assert property/d' rtl/$$name.sv > $(1)/src/$$name.sv; done
+	patch -s -o - $(1)/src/acq_lane.sv tb/proofs/lane_count_reset.patch > $(1)/src/acq_lane_count.sv
+	patch -s -o - $(1)/src/acq_smp_front.sv tb/proofs/front_dump_load.patch > $(1)/src/acq_smp_front_dump.sv
+	for name in $(PROOF_CHECKS); do cp tb/proofs/$$name.sv $(1)/src/; done
+	cp tb/proofs/mutants.sby $(1)/
+endef
+
+mutant-proofs:
+	$(call proof_sources,$(PROOF_DIR))
+	cd $(PROOF_DIR) && for task in $(PROOF_TASKS); do \
+	  timeout 1200 sby -f mutants.sby $$task > $$task.log 2>&1; \
+	  grep -E "summary: engine|DONE" $$task.log; \
+	done
+	for task in $(PROOF_TASKS); do grep -q "DONE (PASS, rc=0)" $(PROOF_DIR)/$$task.log || { echo "FAILED: proof $$task"; exit 1; }; done
+
+# Each property must fail on a damaged copy: a counter never reloaded, a dump flag from the wrong
+# bit, a lane that takes a block without its first sample, and the PHASE select inverted in
+# lane 10, whose own word is not the last of the copy
+PROOF_BAD_DIR ?= build/proofs_bad
+
+mutant-proofs-test:
+	$(call proof_sources,$(PROOF_BAD_DIR))
+	sed -i "s/      sample_count <= 6'd1;/      sample_count <= sample_count + 6'd1;/" $(PROOF_BAD_DIR)/src/acq_lane_count.sv
+	sed -i 's/            blk_dump <= blk_flags_in\[1\];/            blk_dump <= blk_flags_in[0];/' $(PROOF_BAD_DIR)/src/acq_smp_front_dump.sv
+	sed -i 's/(state == STATE_ARMED && st_first)/(state == STATE_ARMED)/' $(PROOF_BAD_DIR)/src/acq_lane.sv
+	sed -i 's/parameter int LANE = 11/parameter int LANE = 10/' $(PROOF_BAD_DIR)/src/phase_select_top.sv
+	cd $(PROOF_BAD_DIR) && for task in $(PROOF_TASKS); do \
+	  timeout 1200 sby -f mutants.sby $$task > $$task.log 2>&1; \
+	  grep -E "summary: engine|failed assertion|DONE" $$task.log; \
+	done
+	for task in $(PROOF_TASKS); do grep -q "DONE (FAIL, rc=2)" $(PROOF_BAD_DIR)/$$task.log || { echo "FAILED: proof $$task did not fail"; exit 1; }; done
+	@echo "every proof fails on its damaged copy, as it must"
