@@ -11,6 +11,7 @@ include tools/flow.mk
 include tools/xcheck.mk
 include tools/scan_flush.mk
 include checks/checks.mk
+include tb/bench.mk
 
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -53,12 +54,19 @@ picture: $(ACQ_BUILD)/6_final.png
 $(ACQ_BUILD)/%.png: $(ACQ_BUILD)/%.def flow/picture.tcl flow/views.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(OPENROAD) -exit -no_init -no_splash flow/picture.tcl > /dev/null
 
-# Views for chip integration: GDS, LEF, Liberty at both corners, netlist, SPEF and the constraints
-handoff: $(ACQ_BUILD)/6_final.gds $(HANDOFF_DIR)/acq_slow.lib
+# Views for chip integration: GDS, LEF, Liberty and SPEF at both corners, netlist, the SDC of each
+# mode, and the restricted cell list with its script
+handoff: $(ACQ_BUILD)/6_final.gds $(HANDOFF_DIR)/acq.lef
 	cp $(ACQ_BUILD)/6_final.gds $(HANDOFF_DIR)/acq.gds
 	cp $(ACQ_BUILD)/6_final.v $(HANDOFF_DIR)/acq.v
-	cp constraints/*.sdc $(HANDOFF_DIR)/
+	cp kit/approved_cells.txt kit/removed_cells.txt kit/make_cell_list.py $(HANDOFF_DIR)/
 	ls $(HANDOFF_DIR)
+
+# The abstract and the timing views are committed, so that the neighbours' owners can read them
+.PHONY: views
+views: $(HANDOFF_DIR)/acq.lef $(HANDOFF_DIR)/acq_slow.lib $(HANDOFF_DIR)/acq_fast.lib
+	mkdir -p views
+	cp $^ views/
 
 # Sign-off feed points where the chip's TopMetal2 straps cross the block's TopMetal1 pins
 power-sources: $(ACQ_BUILD)/6_final.def
@@ -68,37 +76,65 @@ power-sources: $(ACQ_BUILD)/6_final.def
 early: $(ACQ_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/acq.toml --early $<
 
-# Every landing, in order, stopping at the first failure. The layout checks of the sign-off fail on
-# an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected
-# supply, an unrouted net, a router violation or negative slack, unless signoff/pending lists it.
+# Every landing: the function checks and the layout run side by side, each in its own order and
+# stopping at its first failure. The layout checks of the sign-off fail on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted
+# net, a router violation or negative slack, unless signoff/pending lists it.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,slack
 
+# The layout tools run on 8 threads, and the function checks get the cores left over
+CI_FUNCTION_CORES ?= $(shell n=$$(nproc); echo $$(( n > 10 ? n - 8 : 2 )))
+
+.PHONY: ci-function ci-layout
+
 ci:
-	$(MAKE) audit-test
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	$(MAKE) -j1 audit-test
 	python3 model/test_model.py
-	$(MAKE) xcheck
-	$(MAKE) xcheck-test
-	$(SIGNOFF) run signoff/acq.toml --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci_function
-	$(MAKE) synth
-	$(MAKE) final gds
-	$(MAKE) check-floorplan
-	$(MAKE) early
+	$(MAKE) -j1 xcheck
+	$(MAKE) -j1 xcheck-test
+	$(MAKE) -j1 mutant-proofs
+	$(MAKE) -j1 mutant-proofs-test
+	$(SIGNOFF) run signoff/acq.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out build/signoff/ci_function
+
+ci-layout:
+	$(MAKE) -j1 synth
+	$(MAKE) -j1 final gds
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 early
 	$(SIGNOFF) run signoff/acq.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff/ci_layout
-	$(MAKE) equiv-final
-	$(MAKE) scan-flush
-	$(MAKE) own-checks SIGNOFF_OUT=build/signoff/ci_layout
-	$(MAKE) picture
+	$(MAKE) -j1 equiv-final
+	$(MAKE) -j1 scan-flush
+	$(MAKE) -j1 own-checks SIGNOFF_OUT=build/signoff/ci_layout
+	$(MAKE) -j1 handoff
+	$(MAKE) -j1 check-views
+	$(MAKE) -j1 picture
 
-# From a clean checkout to GDS, then the whole sign-off and every check of the project's own,
-# each seen failing on its bad input too. Every step runs, and the target fails if any did.
+# From a clean checkout to GDS and the hand-off views, then the whole sign-off and every check of
+# the project's own, each seen failing on its bad input too. The two long runs of the saturation
+# bench go beside the sign-off. Every step runs, and the target fails if any did.
 OWN_CHECKS = xcheck xcheck-test audit-test check-floorplan scan-flush scan-flush-test \
-  equiv-final equiv-final-test own-checks own-checks-test
+  equiv-final equiv-final-test own-checks own-checks-test check-views mutant-proofs mutant-proofs-test \
+  reset-report
+LONG_CHECKS = bench-saturation bench-saturation-test
+LONG_LOGS = $(ACQ_BUILD)/reports/long_checks
 
-signoff: gds
+signoff: gds handoff
 	status=0; \
+	rm -rf $(LONG_LOGS); mkdir -p $(LONG_LOGS); \
+	( for target in $(LONG_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target > $(LONG_LOGS)/$$target.log 2>&1 || touch $(LONG_LOGS)/$$target.failed; \
+	  done ) & long=$$!; \
 	$(SIGNOFF) run signoff/acq.toml || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
+	done; \
+	wait $$long; \
+	for target in $(LONG_CHECKS); do \
+	  echo "make $$target:"; tail -n 8 $(LONG_LOGS)/$$target.log; \
+	  if [ -e $(LONG_LOGS)/$$target.failed ]; then echo "FAILED: make $$target"; status=1; fi; \
 	done; \
 	exit $$status
