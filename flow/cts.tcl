@@ -191,7 +191,7 @@ foreach pin $memory_pins {
   # would otherwise make every register below that level late
   lassign [[$driver getInst] getLocation] tap_x tap_y
   set tap [new_buffer clock_tap_$name sg13g2_buf_8 [um $tap_x] [um $tap_y]]
-  set tap_net [new_net clock_tap_$name]
+  set tap_net [new_net clock_tapped_$name]
   [$tap findITerm A] connect [$driver getNet]
   [$tap findITerm X] connect $tap_net
   [$buffer findITerm A] connect $tap_net
