@@ -122,13 +122,16 @@ OWN_CHECKS = xcheck xcheck-test audit-test check-floorplan scan-flush scan-flush
 LONG_CHECKS = bench-saturation bench-saturation-test
 LONG_LOGS = $(ACQ_BUILD)/reports/long_checks
 
+# A release adds the release bars: make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
+
 signoff: gds handoff
 	status=0; \
 	rm -rf $(LONG_LOGS); mkdir -p $(LONG_LOGS); \
 	( for target in $(LONG_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target > $(LONG_LOGS)/$$target.log 2>&1 || touch $(LONG_LOGS)/$$target.failed; \
 	  done ) & long=$$!; \
-	$(SIGNOFF) run signoff/acq.toml || status=1; \
+	$(SIGNOFF) run signoff/acq.toml $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
