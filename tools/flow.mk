@@ -117,7 +117,7 @@ reset-report: $(ACQ_BUILD)/6_final.odb flow/reset_report.tcl
 	  for mode in func shift; do \
 	    CORNER=$$corner MODE_SDC=constraints/acq_$$mode.sdc SPEF=$$spef INPUT_DB=$(ACQ_BUILD)/6_final.odb \
 	      $(PNR_RUN) -log $(ACQ_BUILD)/logs/reset_$${corner}_$$mode.log flow/reset_report.tcl > /dev/null || exit 1; \
-	    sed -n '/^Reset trees/,$$p' $(ACQ_BUILD)/logs/reset_$${corner}_$$mode.log >> $(RESET_REPORT); \
+	    sed -n '/^Reset trees/,$$p' $(ACQ_BUILD)/logs/reset_$${corner}_$$mode.log | grep -v '^\[' >> $(RESET_REPORT); \
 	  done; \
 	done
 	cat $(RESET_REPORT)
