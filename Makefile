@@ -16,7 +16,8 @@ include tb/bench.mk
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
-.PHONY: floorplan place cts global-route route eco final gds handoff power-sources check-floorplan picture early ci signoff
+.PHONY: floorplan place cts global-route route eco final gds handoff power-sources check-floorplan picture early ci signoff \
+  pin-table
 
 floorplan: $(ACQ_BUILD)/2_floorplan.odb
 
@@ -67,6 +68,11 @@ handoff: $(ACQ_BUILD)/6_final.gds $(HANDOFF_DIR)/acq.lef
 views: $(HANDOFF_DIR)/acq.lef $(HANDOFF_DIR)/acq_slow.lib $(HANDOFF_DIR)/acq_fast.lib
 	mkdir -p views
 	cp $^ views/
+
+# The pin table of the integration notes, from the final DEF
+pin-table: $(ACQ_BUILD)/6_final.def
+	python3 flow/pin_table.py $< --update doc/integration.rst \
+	  --source "the final layout of commit $$(git rev-parse --short HEAD) ($<)"
 
 # Sign-off feed points where the chip's TopMetal2 straps cross the block's TopMetal1 pins
 power-sources: $(ACQ_BUILD)/6_final.def

@@ -12,7 +12,9 @@ bank rows) was reviewed again by a reviewer who had only the requirements
 and the changed plan, which gave T1 to T6. The clock tree changed at the
 first full layout (the tree builder now balances the whole core clock tree
 from the pin), and that change was reviewed the same way, which gave K1 to
-K3. Every finding was fixed
+K3. At closure the reset distribution became a planned tree and the memory
+clock lead grew from 0.6 to 1.1 ns, and that change was reviewed the same
+way, which gave P1 to P5. Every finding was fixed
 in the plan or settled in the interface specification (*Badgerhole-ACQ
 interface*), and each is covered by the test or run in its last column. Tests
 are named by their testbench plusarg.
@@ -240,3 +242,49 @@ are named by their testbench plusarg.
      - low
      - The buffer goes one row outside the keep-out at the pin edge.
      - check_placement in the clock tree stage
+   * - P1
+     - The reset tree's upper levels run up to 500 um between buffers and are
+       kept from electrical repair, which had cut reset nets into pieces of
+       about 100 um against crosstalk. A glitch on a net of level k clears up
+       to 8^k registers, and no figure of the routed tree's coupling is
+       given.
+     - medium
+     - Long branches get ``buf_16`` repeaters every 500 um and double
+       spacing. Electrical repair's own estimate of reset nets that a
+       switching neighbour could flip names none of the tree's nets (it named
+       six while the top level had no repeaters). Coupling on the routed
+       wires is not measured, which the README lists as open.
+     - Placement stage log; README, not yet done
+   * - P2
+     - The routed check of the fast-corner lead took 0.2 ns, below the 0.28 ns
+       that the specification derives for DIN hold without hold cells, so a
+       layout needing a hold cell on every DIN bit of a bank would pass.
+     - low
+     - The check now wants at least 0.3 ns at the fast corner for every
+       memory.
+     - Clock report among the project's checks
+   * - P3
+     - The hold gain was shown with the flow's extraction, while the figure
+       it improves on (+0.018 ns) came from the sign-off.
+     - low
+     - The ECO and final stages now extract as the sign-off does, and the
+       worst-path record gives the sign-off's own hold at the DIN pins.
+     - Worst-path record in the runs
+   * - P4
+     - The top buffer of the core reset tree sits at the middle of all the
+       clears, which lies on the middle bank row, and repeaters spaced along
+       a branch can fall on a bank, so the legalizer moves them far from
+       their planned place.
+     - low
+     - Every tree buffer and repeater that lands on a memory or within 10 um
+       of it moves to the nearer bank edge before legalization.
+     - check_placement in the placement stage
+   * - P5
+     - Halving by count was read as making 4,096 leaves of five or six
+       clears for the 22,739 clears of the core reset, 1,253 more buffers
+       than groups of eight need.
+     - not a fault
+     - No change. The first half of each split takes whole groups of eight,
+       so the tree has exactly 2,843 leaves (3,251 buffers before
+       repeaters), as the placement log shows.
+     - Placement stage log

@@ -2,97 +2,128 @@ Badgerhole-ACQ integration notes
 ================================
 
 ``acq`` is the GNSS acquisition correlator bank of the receiver, delivered as
-one hardened block on IHP SG13G2. It sits in the strip between the tracking
-channels to the north and the CPU subsystem to the south, with its long edges
-facing them. It takes samples from the RF decimator on its west edge, sends
-its peak reports north to the tracking channels, and is one node of the
-chip's register ring, which enters from the south and leaves to the north.
-The block is built with twelve lanes. The outline is 3.5:1 and is fixed at
-RTL freeze (*Badgerhole-ACQ specification*, Floorplan).
+one flat hardened block on IHP SG13G2. It sits in the strip between the
+tracking channels to the north and the CPU subsystem to the south, with its
+long edges facing them. Samples come in on the west edge from the RF
+decimator, the peak reports leave on the north edge for the tracking
+channels, and the chip's register ring enters on the south edge and leaves on
+the north edge. The east edge has no pins.
+
+RTL freeze has been declared, and the outline is frozen (*Badgerhole-ACQ
+specification*, Floorplan). The figures below come from the final layout of
+the frozen design at twelve lanes, built from commit ``e9fe512``, and the
+views that the chip reads were generated from that layout.
+
+Outline
+-------
+
+The outline is the one derived at RTL freeze, at 62% utilization and 3.5:1.
+The numbers are those of the final DEF, measured from the die's lower left
+corner, which is also the origin of the LEF abstract.
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Die                         4,825.44 x 1,391.04 um (3.47:1)
+Core                        4,810.08 x 1,375.92 um, from (7.68, 7.56)
+                            to (4,817.76, 1,383.48)
+Site grid                   364 rows of 10,021 sites (3.78 x 0.48 um)
+Orientation in the chip     R0 only
+North edge                  tracking channels
+South edge                  CPU subsystem
+West edge                   RF decimator
+East edge                   no pins
+==========================  ==========================================
+
+The block must be placed in R0. A mirrored placement would swap the north and
+south pins or move the sample pins away from the decimator. The LEF
+obstructions cover the whole outline on Metal1 to Metal5 and on TopMetal1.
+The chip can route over the block on TopMetal2 alone, and the block draws
+nothing there.
 
 Pins
 ----
 
-The block's core is 4,807.68 x 1,375.92 um in a die of 4,823.04 x
-1,391.04 um. This is the outline derived from the first synthesis at twelve
-lanes. It is derived again at RTL freeze, which has not been declared, and
-the pins keep their edges and their places relative to the banks. All signal
-pins lie where no SRAM bank is, at the east end, in the gap between columns 1
-and 2, and in the south band on the west edge. The north and south pins are
-on Metal2 and the west pins on Metal3. Positions are measured from the west
-or south core edge.
+The block has 85 signal pins and the two supply pins. The north and south
+pins are on Metal2, 0.20 um wide and 0.72 um deep, and the west pins on
+Metal3, 0.72 um deep and 0.20 um wide, and each pin touches the die edge.
+Because the banks block all signal layers across their rows, the north and
+south pins lie where there is no bank, at the east end or in the gap between
+columns 1 and 2 (x = 2,030.56 to 2,224.32 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 28 8 22 10 18
+   :widths: 20 34 8 26 12
 
    * - Interface
      - Ports
      - Edge
-     - Position along the edge
+     - Span of the pin centres (um)
      - Clock
-     - Budget
    * - Samples
      - ``smp_clk``, ``smp_rst_n``, ``smp_valid``, ``smp_i[3:0]``,
        ``smp_q[3:0]``
      - west
-     - the south band, about 367 to 417 um
+     - y = 379.26 to 424.62
      - ``smp_clk``
-     - 27 ns input
    * - Peak report
      - ``pk_valid``, ``pk_data[31:0]``, ``pk_ready``
      - north
-     - east end, about 3,996 um to the east corner
+     - x = 4,014.24 to 4,059.36
      - ``clk``
-     - 3.5 ns input and output
    * - Ring out
      - ``ring_out[8:0]``
      - north
-     - east end, as above
+     - x = 4,036.32 to 4,109.28
      - ``ring_clk``
-     - 16 ns output
    * - Ring in
      - ``ring_clk``, ``ring_rst_n``, ``ring_in[8:0]``
      - south
-     - east end, about 3,996 um to the east corner
+     - x = 4,007.52 to 4,091.04
      - ``ring_clk``
-     - 16 ns input
-   * - Core clock
-     - ``clk``, ``rst_n``
-     - south
-     - the middle of the 192.80 um gap between columns 1 and 2, about
-       2,103 to 2,133 um
-     -
-     -
    * - Test
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
-     - east end, as above
-     - each domain's clock in ``shift``
-     - 16 ns in ``shift``
+     - x = 4,012.32 to 4,816.80
+     - each chain's clock
+   * - Core clock
+     - ``clk``, ``rst_n``
+     - south
+     - x = 2,141.28 and 2,142.24
+     -
 
-A budget is the time that the chip side may take outside the block, counted
-from the mean clock arrival at the block's registers. The block was closed
-against it as an input or output delay. Resets are asynchronous and have no
-budget. ``scan_en`` and ``test_mode`` are static in each mode.
+The position of each pin is in `Pin positions`_ at the end of this
+document.
 
 Supply
 ------
 
-The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the
-vertical TopMetal1 straps of its own grid, 3.28 um wide, with one strap of
-each net every 60 um and the two nets alternating. The SRAMs' array supply is
-joined to ``VDD`` inside. The chip's horizontal TopMetal2 straps cross the
-TopMetal1 pins and feed them there. Sign-off feeds each rail only where a
-TopMetal1 strap of that net crosses a chip strap of the same net. The block
-assumes horizontal TopMetal2 straps with one strap of each net every 100 um,
-``VDD`` at 25 um and ``VSS`` at 75 um above the block's lower edge and then
-every 100 um. The chip grid must keep that pitch or a finer one over the
-block. The feed points are written from the final DEF by
-``flow/power_sources.py`` into ``signoff/acq_power.toml``.
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
+is joined to ``VDD`` inside. The supply pins are the vertical TopMetal1
+straps of the block's grid, and the chip's horizontal TopMetal2 straps cross
+and feed them.
 
-The static IR drop limit is 3% per rail from the chip's supply to any cell
-in the block, and it is split between the two grids:
+===================================  =======================================================
+Item                                 Value
+===================================  =======================================================
+TopMetal1 straps                     3.28 um wide, y = 7.34 to 1,383.70 um
+``VDD`` strap centres                x = 17.68 + 60k um, 81 straps up to 4,817.68 um
+``VSS`` strap centres                x = 47.68 + 60k um, 80 straps up to 4,787.68 um
+Assumed TopMetal2 ``VDD`` straps     horizontal, centres at y = 25 + 100k um
+Assumed TopMetal2 ``VSS`` straps     horizontal, centres at y = 75 + 100k um
+Feed points at the crossings         1,134 on ``VDD`` and 1,120 on ``VSS``
+===================================  =======================================================
+
+The two nets alternate every 30 um along the block, which gives each net one
+strap every 60 um. The chip grid must cross the block with one ``VDD`` and
+one ``VSS`` strap every 100 um or closer, and must reach all TopMetal1
+straps. The sign-off feeds each rail only at the crossings above, which
+``flow/power_sources.py`` writes from the final DEF into
+``signoff/acq_power.toml``. A coarser chip grid feeds fewer points than the
+block was checked with.
+
+The static IR drop limit is 3% per rail from the chip's supply to any cell in
+the block, and it is split between the two grids:
 
 =========================================================  =====
 Share                                                      Limit
@@ -101,72 +132,411 @@ Block grid, from the TopMetal2 crossings to any cell       2%
 Chip grid, from its supply to the TopMetal2 crossings      1%
 =========================================================  =====
 
-The block draws nothing on TopMetal2, which belongs to the chip and may cross
-the block freely. The block routes signals on Metal2 to Metal5, and its grid
-uses Metal1, Metal5 over the SRAMs only, and TopMetal1, so no chip signal
-should cross it below TopMetal2.
+The sign-off holds the block grid to its 2% as a goal. The drop near the
+macros is an estimate, because the SRAMs' power comes from their Liberty
+models.
 
 Clocks
 ------
 
-The three clocks (``clk``, ``smp_clk`` and ``ring_clk``) are asynchronous to
-each other, and their frequencies are given in the interface specification
-(*Badgerhole-ACQ interface*, Ports). No clock is divided or generated inside
-the block. ``smp_clk`` must be the RF decimator's clock, or its phase, at the
-pin, because the samples are timed against it. In ``shift`` every clock runs
-at 25 MHz.
+The three clocks are asynchronous to each other, and none is divided or
+generated inside the block. ``smp_clk`` must be the RF decimator's clock at
+the pin, because the samples are timed against it.
 
-The block was closed with each clock pin driven by ``sg13g2_buf_8``, every
-other input by ``sg13g2_buf_2``, and 20 fF on every output. A weaker driver
-or a heavier load must be checked at the chip level. The clock insertion
-delay of each tree is carried in the Liberty view.
+=============  ================  ===============  ==================
+Clock          Functional        Scan shift       Setup uncertainty
+=============  ================  ===============  ==================
+``clk``        7.692 ns          40 ns            0.231 ns
+``smp_clk``    61.095 ns         40 ns            1.833 ns
+``ring_clk``   40 ns             40 ns            1.2 ns
+=============  ================  ===============  ==================
+
+Each clock pin feeds a separate tree. The insertion delay below runs from
+the clock pin to the clock pins of the block's registers, with an ideal edge
+at the pin, as the timer gives it on the final DEF. A register's figure lies
+midway between its early and late arrival under the 5% on-chip variation,
+and min, mean and max are taken over the registers. Clock gates and SRAMs
+are left out, as they are when the port budgets are set. The parasitics are
+those of the hand-off SPEF of each corner, extracted from the final layout
+with the flow's extraction, which takes the maximum capacitance at the slow
+corner (1.08 V, 125 C) and the minimum at the fast corner (1.32 V, -40 C).
+
+============  ======  =========  ========  =========  ========
+Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)
+============  ======  =========  ========  =========  ========
+``clk``       slow    22,743     1.858     1.960      2.065
+``clk``       fast    22,743     0.821     0.871      0.912
+``smp_clk``   slow    795        0.870     0.887      0.908
+``smp_clk``   fast    795        0.382     0.391      0.398
+``ring_clk``  slow    1,080      0.957     0.974      0.991
+``ring_clk``  fast    1,080      0.433     0.444      0.458
+============  ======  =========  ========  =========  ========
+
+Counted from the input of the closure's ``sg13g2_buf_8`` driver instead,
+each mean is 0.04 to 0.11 ns larger at the slow corner. The 13 SRAM clock
+pins are taken off the tree and arrive early on purpose (*Badgerhole-ACQ
+specification*, Memories), at 0.765 to 1.036 ns at the slow corner and 0.350
+to 0.471 ns at the fast corner. These arrivals are estimates, because they
+rest on the SRAMs' Liberty models.
+
+The Liberty views carry the whole tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin, indexed by the transition at
+the pin, and these arcs include the SRAMs.
+
+The block was closed with each clock pin driven by ``sg13g2_buf_8``, the
+other inputs by ``sg13g2_buf_2``, and a load of 20 fF on each output. A weaker driver
+or a heavier load must be timed at the chip level.
+
+Port budgets
+------------
+
+A budget is the time that the chip may take outside the block. It counts
+from the mean clock arrival at the block's registers of the port's clock,
+not from the clock pin. The constraints set each budget as an input or output
+delay with a reference pin, which is the register whose arrival lies nearest
+that mean. The sign-off's SDC procedure ``at_mean_arrival`` chooses it, and
+``constraints/acq_common.sdc`` sources that procedure. The minimum delay is
+0 ns on all budgeted ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 18 22
+
+   * - Ports
+     - Clock
+     - Functional
+     - Scan shift
+     - Margin inside the block, slow corner
+   * - ``pk_ready``
+     - ``clk``
+     - 3.5 ns input
+     - 3.5 ns input
+     - 1.245 ns
+   * - ``pk_valid``, ``pk_data[31:0]``
+     - ``clk``
+     - 3.5 ns output
+     - 3.5 ns output
+     - 1.373 ns
+   * - ``ring_in[8:0]``
+     - ``ring_clk``
+     - 16 ns input
+     - 16 ns input
+     - 21.353 ns
+   * - ``ring_out[8:0]``
+     - ``ring_clk``
+     - 16 ns output
+     - 16 ns output
+     - 20.260 ns
+   * - ``smp_valid``, ``smp_i[3:0]``, ``smp_q[3:0]``
+     - ``smp_clk``
+     - 27 ns input
+     - 27 ns input
+     - 25.492 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - the chain's clock
+     - 40% of the period, ``scan_out`` a false path
+     - 16 ns input and output
+     - 1.733 ns (functional)
+
+The margin is what the block leaves of the period when the chip takes exactly
+its budget, read from the slow Liberty view by ``make check-views``. A chip
+path may overrun its budget by that much. For the scan ports it is given at
+the functional budget on ``clk``, which is the tighter one.
+
+For the chip this means that the registers that face these ports should see
+the clock edge when the block's registers see it. The chip's tree should
+therefore reach each of the block's clock pins one mean insertion delay (see
+`Clocks`_) ahead of those registers. An output then reaches the pin at most
+the period less the budget after that common edge, and the chip has the budget
+for its wiring, its logic and the setup of its register. An input must reach
+the pin within the budget after the common edge. If the chip's registers are
+clocked later than the block's, the difference is added to the budget of the
+block's outputs and comes off that of its inputs, and the other way round for
+an earlier clock. Hold counts from the same edge. The block's outputs change
+no earlier than that edge and its inputs may change at it, and the chip's path
+must cover the hold of its capturing register. A later chip clock makes that
+hold harder by the difference.
+
+As an example, take the peak link at the slow corner. The chip's tree reaches
+``clk`` 1.960 ns before the registers on the tracking channels' side.
+``pk_data`` then leaves the pin at most 7.692 - 3.5 = 4.192 ns after their
+edge, and the chip has 3.5 ns to bring it to its register, including that
+register's setup. The block's side already allows for the setup uncertainty.
+At the fast corner the block's mean is 0.871 ns, and the chip's tree should
+follow it there as well, or the chip's timing must show that the offset is
+covered.
+
+The chip need not allow for the spread of the block's registers about the
+mean (min to max in the table above), which the block's timing already
+covers.
+
+The resets are asynchronous inputs. Each is timed from the pin to its
+synchronizer and to the flag flops of the other domains within one core
+period (7.692 ns), without clock latency and with no hold check. In shift it
+reaches the registers of its domain directly. ``scan_en`` and ``test_mode``
+are static in each mode and held by case analysis.
+
+Liberty views
+~~~~~~~~~~~~~
+
+``acq_slow.lib`` (1.08 V, 125 C) and ``acq_fast.lib`` (1.32 V, -40 C, the
+SRAMs at -55 C) are timing models of the block in the functional mode, each
+written at one corner from the final layout and the hand-off SPEF. They are
+written without the closure's driving cells. The chip therefore times its
+drivers into the block's pins itself, and the arcs are read at the
+transition and load that the chip gives. The clock-to-output and setup arcs
+include the block's insertion delay, and a chip-level timing run with the
+views times the port paths in full, with the budgets serving for planning.
+The early times stand in the arcs that carry an ``sdf_cond``, as a comment
+at the head of each view says. Paths through the SRAMs inside the models are
+estimates, since they rest on the SRAMs' Liberty models.
 
 Resets
 ------
 
 ``rst_n``, ``smp_rst_n`` and ``ring_rst_n`` are active low, asserted
-asynchronously, and may come in any order and at any time. Their release is
-synchronized inside the block, so the chip needs no synchronizer of its own.
-Each must be held low for at least the minimum length in the interface
-specification (*Badgerhole-ACQ interface*, Resets), whatever its source. In
-test mode the block's reset synchronizers are bypassed, and the tester drives
-the resets directly.
+asynchronously, and may come in any order and at any time. The chip needs no
+synchronizer for them, because their release is synchronized inside the
+block. Each must be held low for at least 500 ns, whatever its source, and
+the clocks may run or stop meanwhile. After a reset rises, the first two
+rising edges of its clock take nothing at the domain's ports.
 
-Ring address
-------------
+=================  ===============  =================================================================
+Reset              Domain           Effect when asserted alone
+=================  ===============  =================================================================
+``rst_n``          ``clk``          The core clears, ``pk_valid`` falls and a report in progress is
+                                    cut short. A pending ring command is dropped, the code RAM must
+                                    be loaded again, and a running search ends as ``CORE_RESET``.
+                                    The sample domain keeps its blocks.
+``smp_rst_n``      ``smp_clk``      The block buffers and the block number clear. A running search
+                                    ends as ``SMP_RESET``.
+``ring_rst_n``     ``ring_clk``     The ring registers and results clear, and ``ring_out`` is 0, so
+                                    the ring is broken at this node until the reset rises. A search
+                                    past its configuration copy runs on and reports on the peak link,
+                                    and one caught in the copy ends as ``TORN``.
+=================  ===============  =================================================================
 
-The node's ring address is the parameter ``NODE_ADDRESS`` of ``acq``, whose
-default is given in the interface specification (*Badgerhole-ACQ
-interface*, Ports). It is fixed when the block is synthesized, so the chip's
-ring address map must use the delivered value, or the block is rebuilt with
-another one.
+The full rules are in *Badgerhole-ACQ interface*, Resets. In test mode the
+reset synchronizers are bypassed, and the tester drives the resets directly.
+
+Register ring
+-------------
+
+The node copies each symbol from ``ring_in`` to ``ring_out`` two
+``ring_clk`` cycles later, which adds two cycles to the ring's loop
+latency. The node's ring address is the parameter ``NODE_ADDRESS`` of
+``acq``, whose default is ``8'h51`` (*Badgerhole-ACQ interface*, Ports). It
+is fixed when the block is synthesized. The chip's ring address map must use
+the delivered value, or the block is rebuilt with another one.
 
 Test
 ----
 
-The block has eight scan chains, each inside one clock domain, on
-``scan_in`` and ``scan_out``. Six are on ``clk`` and one each on
-``smp_clk`` and ``ring_clk``. In functional mode the chip holds ``scan_en``
-and ``test_mode`` low. The scan outputs are false paths in functional mode.
+All flip-flops are scan flops, and the block has eight scan chains. Chain k
+runs from ``scan_in[k]`` to ``scan_out[k]``. Each chain stays inside one
+clock domain and needs no lockup latch, and the block has none.
+
+=====  ============  =========  ===============================================
+Chain  Clock         Registers  Place
+=====  ============  =========  ===============================================
+0      ``clk``       3,790      column 0
+1      ``clk``       3,791      columns 0 and 1
+2      ``clk``       3,790      columns 1 and 2
+3      ``clk``       3,791      columns 2 and 3
+4      ``clk``       3,790      column 3 and the east end
+5      ``clk``       3,791      east end
+6      ``smp_clk``   795        sample front end and its reset synchronizer
+7      ``ring_clk``  1,080      ring node, its reset synchronizer and flags
+=====  ============  =========  ===============================================
+
+The chains hold 24,618 registers. To shift, the tester holds ``scan_en`` and
+``test_mode`` high and runs all three clocks at 25 MHz, the rate at which the
+shift mode was timed. In functional mode the chip holds ``scan_en`` and
+``test_mode`` low and ignores ``scan_out``, which follows the last register
+of each chain and is a false path in that mode. Only the functional and shift
+modes are timed. Capture with ``test_mode`` high is not timed as a separate
+mode.
+
+The SRAMs are not on the chains. Their BIST pins are tied off
+(``A_BIST_EN``, ``A_BIST_CLK`` and the other BIST inputs low), their bit mask
+``A_BM`` is tied high and their ``A_DLY`` pin is tied high, in
+``acq_bank_sram`` and ``acq_code_sram``. The block offers no memory test
+access, and a chip memory test cannot reach the 13 macros.
+
+Power
+-----
+
+Power on the sustained workload of the testbench, over its search, is
+@POWER@ on the final layout. The figure is an estimate, because the SRAMs'
+share comes from their Liberty models.
 
 Hand-off
 --------
 
-The Makefile builds the hand-off views from the final routed database.
+``make handoff`` builds the views from the final routed database into
+``build/acq/handoff``. ``views/`` holds the committed LEF and Liberty views,
+which ``make views`` copies from there. ``make check-views`` holds the LEF,
+Liberty, SDC and netlist views to the layout, the port budgets and the
+restricted cell list.
 
-=========  ==================================================================
-View       Content
-=========  ==================================================================
-GDS        the full layout of the block
-LEF        the abstract: outline, pins, supply straps and routing blockages
-Liberty    timing of the ports at the slow and fast corners
-Netlist    the routed Verilog netlist
-SPEF       parasitics of the routed block
-SDC        the block's constraints for ``func`` and ``shift``
-=========  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
 
-The approved cell list is delivered with the block, together with the script
-that writes it from the installed PDK. The block's routed netlist and GDS
-cell references contain only cells on that list, and the chip's own cells
-must follow the same list, so a chip-level audit that includes the block
-finds no off-list cell.
+   * - File
+     - Content
+     - Built by
+   * - ``acq.gds``
+     - the full layout of the block
+     - ``make gds``, ``make handoff``
+   * - ``acq.lef``
+     - abstract with the outline, the pins and their antenna figures, the
+       supply straps and the obstructions
+     - ``make handoff``
+   * - ``acq_slow.lib``, ``acq_fast.lib``
+     - timing models at the slow and fast corners
+     - ``make handoff``
+   * - ``acq_slow.spef``, ``acq_fast.spef``
+     - parasitics of the routed block at each corner
+     - ``make handoff``
+   * - ``acq.v``
+     - the routed netlist
+     - ``make final``, ``make handoff``
+   * - ``acq_func.sdc``, ``acq_shift.sdc``
+     - the block's constraints of each mode
+     - ``make handoff``
+   * - ``approved_cells.txt``, ``removed_cells.txt``, ``make_cell_list.py``
+     - the restricted cell list, the cells removed, and the script that
+       writes both from the installed PDK
+     - ``make cell-list``, ``make handoff``
+   * - ``reports/acq_slow_ports.txt``, ``reports/acq_fast_ports.txt``
+     - mean register clock arrival and output arrivals, read by the view
+       check
+     - ``make handoff``
+   * - ``views/acq.lef``, ``views/acq_slow.lib``, ``views/acq_fast.lib``
+     - the committed copies
+     - ``make views``
+   * - ``signoff/acq_power.toml``
+     - the feed points at the TopMetal2 crossings
+     - ``make power-sources``
+
+The timer writes the SDC files after it has read the constraints. They read
+without the sign-off's SDC procedures, and their reference pins were chosen
+with the slow corner's parasitics.
+
+The LEF pins carry ``ANTENNAGATEAREA`` on the inputs and ``ANTENNADIFFAREA``
+on the outputs, taken from the layout by ``flow/lef_antenna.py``. Each is
+the gate or diffusion area of the cells that the port's net reaches, given on
+the highest layer of that net. ``scan_en`` also carries a diffusion area,
+because its net has an antenna diode. The chip's antenna check must count
+these areas with the chip's wiring to the pins.
+
+The block's routed netlist and GDS cell references contain only cells on the
+approved cell list. The chip's cells must follow the same list if a
+chip-level audit that includes the block is to find no off-list cell.
+
+Pin positions
+-------------
+
+The table gives the centre of each signal pin, in um from the die's lower
+left corner, ordered along each edge (west from south to north, north and
+south from west to east). It was generated by ``flow/pin_table.py`` from the
+final DEF of the layout built from commit ``e9fe512``, and ``make pin-table``
+rebuilds it.
+
+.. Pin table, generated by flow/pin_table.py from the final DEF.
+   Made from the final layout of commit e9fe512 (build/acq/6_final.def).
+   Die 4,825.44 x 1,391.04 um, 85 signal pins (11 west, 43 north, 31 south).
+   Do not edit by hand; run flow/pin_table.py with --update again.
+
+===========  ======  =====  ======  =========  =========
+Pin          Dir     Edge   Layer      x (um)     y (um)
+===========  ======  =====  ======  =========  =========
+smp_q[0]     input   west   Metal3      0.360    379.260
+smp_i[3]     input   west   Metal3      0.360    397.740
+smp_i[1]     input   west   Metal3      0.360    402.780
+smp_rst_n    input   west   Metal3      0.360    418.740
+smp_valid    input   west   Metal3      0.360    419.580
+smp_q[3]     input   west   Metal3      0.360    420.420
+smp_q[2]     input   west   Metal3      0.360    421.260
+smp_q[1]     input   west   Metal3      0.360    422.100
+smp_i[2]     input   west   Metal3      0.360    422.940
+smp_clk      input   west   Metal3      0.360    423.780
+smp_i[0]     input   west   Metal3      0.360    424.620
+pk_ready     input   north  Metal2  4,014.240  1,390.680
+pk_valid     output  north  Metal2  4,015.200  1,390.680
+pk_data[20]  output  north  Metal2  4,021.920  1,390.680
+pk_data[19]  output  north  Metal2  4,022.880  1,390.680
+pk_data[30]  output  north  Metal2  4,023.840  1,390.680
+pk_data[31]  output  north  Metal2  4,024.800  1,390.680
+pk_data[22]  output  north  Metal2  4,025.760  1,390.680
+pk_data[21]  output  north  Metal2  4,026.720  1,390.680
+pk_data[23]  output  north  Metal2  4,027.680  1,390.680
+pk_data[4]   output  north  Metal2  4,028.640  1,390.680
+pk_data[6]   output  north  Metal2  4,029.600  1,390.680
+pk_data[26]  output  north  Metal2  4,030.560  1,390.680
+pk_data[27]  output  north  Metal2  4,031.520  1,390.680
+pk_data[3]   output  north  Metal2  4,032.480  1,390.680
+pk_data[7]   output  north  Metal2  4,033.440  1,390.680
+pk_data[5]   output  north  Metal2  4,034.400  1,390.680
+pk_data[16]  output  north  Metal2  4,035.360  1,390.680
+ring_out[1]  output  north  Metal2  4,036.320  1,390.680
+pk_data[29]  output  north  Metal2  4,037.280  1,390.680
+pk_data[25]  output  north  Metal2  4,042.080  1,390.680
+ring_out[2]  output  north  Metal2  4,043.040  1,390.680
+pk_data[2]   output  north  Metal2  4,044.000  1,390.680
+pk_data[9]   output  north  Metal2  4,045.920  1,390.680
+pk_data[18]  output  north  Metal2  4,046.880  1,390.680
+pk_data[17]  output  north  Metal2  4,047.840  1,390.680
+pk_data[14]  output  north  Metal2  4,048.800  1,390.680
+pk_data[28]  output  north  Metal2  4,049.760  1,390.680
+pk_data[24]  output  north  Metal2  4,050.720  1,390.680
+pk_data[12]  output  north  Metal2  4,051.680  1,390.680
+pk_data[15]  output  north  Metal2  4,052.640  1,390.680
+pk_data[8]   output  north  Metal2  4,053.600  1,390.680
+pk_data[13]  output  north  Metal2  4,054.560  1,390.680
+ring_out[0]  output  north  Metal2  4,055.520  1,390.680
+pk_data[10]  output  north  Metal2  4,056.480  1,390.680
+pk_data[11]  output  north  Metal2  4,057.440  1,390.680
+pk_data[0]   output  north  Metal2  4,058.400  1,390.680
+pk_data[1]   output  north  Metal2  4,059.360  1,390.680
+ring_out[5]  output  north  Metal2  4,071.840  1,390.680
+ring_out[6]  output  north  Metal2  4,072.800  1,390.680
+ring_out[4]  output  north  Metal2  4,087.200  1,390.680
+ring_out[3]  output  north  Metal2  4,088.160  1,390.680
+ring_out[7]  output  north  Metal2  4,089.120  1,390.680
+ring_out[8]  output  north  Metal2  4,109.280  1,390.680
+clk          input   south  Metal2  2,141.280      0.360
+rst_n        input   south  Metal2  2,142.240      0.360
+ring_in[6]   input   south  Metal2  4,007.520      0.360
+ring_in[0]   input   south  Metal2  4,008.480      0.360
+ring_in[5]   input   south  Metal2  4,009.440      0.360
+ring_in[4]   input   south  Metal2  4,010.400      0.360
+ring_rst_n   input   south  Metal2  4,011.360      0.360
+test_mode    input   south  Metal2  4,012.320      0.360
+scan_out[0]  output  south  Metal2  4,013.280      0.360
+scan_out[1]  output  south  Metal2  4,014.240      0.360
+scan_out[2]  output  south  Metal2  4,015.200      0.360
+scan_out[3]  output  south  Metal2  4,016.160      0.360
+scan_out[4]  output  south  Metal2  4,017.120      0.360
+ring_in[1]   input   south  Metal2  4,018.080      0.360
+ring_in[3]   input   south  Metal2  4,019.040      0.360
+scan_out[5]  output  south  Metal2  4,020.000      0.360
+scan_out[6]  output  south  Metal2  4,020.960      0.360
+ring_in[7]   input   south  Metal2  4,021.920      0.360
+scan_out[7]  output  south  Metal2  4,022.880      0.360
+ring_in[2]   input   south  Metal2  4,032.480      0.360
+ring_clk     input   south  Metal2  4,033.440      0.360
+ring_in[8]   input   south  Metal2  4,091.040      0.360
+scan_en      input   south  Metal2  4,134.240      0.360
+scan_in[0]   input   south  Metal2  4,810.080      0.360
+scan_in[1]   input   south  Metal2  4,811.040      0.360
+scan_in[2]   input   south  Metal2  4,812.000      0.360
+scan_in[3]   input   south  Metal2  4,812.960      0.360
+scan_in[4]   input   south  Metal2  4,813.920      0.360
+scan_in[5]   input   south  Metal2  4,814.880      0.360
+scan_in[6]   input   south  Metal2  4,815.840      0.360
+scan_in[7]   input   south  Metal2  4,816.800      0.360
+===========  ======  =====  ======  =========  =========
+
+.. End of the generated pin table

@@ -33,8 +33,12 @@ Port              Dir    Width   Clock         Function
 ``scan_en``       in     1                     scan shift enable, low in functional mode
 ``test_mode``     in     1                     test mode, low in functional mode
 ``scan_in``       in     8                     scan chain inputs
-``scan_out``      out    8                     scan chain outputs, low until scan insertion
+``scan_out``      out    8                     scan chain outputs (see below)
 ================  =====  ======  ============  =================================================
+
+The RTL ties ``scan_out`` low. In the layout each bit is the last register
+of its scan chain, so in functional mode it follows that register and
+carries nothing of use.
 
 All inputs are sampled and all outputs change on the rising edge of their
 clock. The three clocks are asynchronous to each other. In functional mode

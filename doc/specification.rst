@@ -530,24 +530,31 @@ Setup uncertainty                              -0.231
 Clock-to-output with 5% derate (6.73 x 1.05)   -7.067
 Register setup                                 about -0.1
 Left at equal clock arrival                    about 0.3
-Early bank clock                               about +0.6
-Left                                           about 0.9
+Early bank clock                               about +1.1
+Left                                           about 1.4
 =============================================  ===========
 
 The output register therefore sits at the DOUT pins with no logic before it,
-and the bank clock arrives about 0.6 ns ahead of the lane's registers at the
-slow corner. The write side gives up those 0.6 ns and still keeps more than
-5 ns, because the bank's input setup is small.
+and the bank clock arrives about 1.1 ns ahead of the lane's registers at the
+slow corner. The write side gives up those 1.1 ns and still keeps about
+5 ns, because the bank's input setup is small and its input registers sit at
+the pins.
 
-The same early clock pays for most of the banks' input hold. At the slow
-corner the bank wants up to about 1.05 ns of hold on its data and address
-inputs, and only one delay cell (about 0.23 ns) is left in the library. With
-an offset of 0.3 ns each input would need two or three delay cells, about
-1.5% of the cell area. With 0.6 ns the register's clock-to-output covers most
-of what remains, and at most one delay cell is needed per input. At the fast
-corner the offset shrinks with the cells, and together with the register's
-clock-to-output it must still cover the DIN hold of 0.37 ns. The clock
-report gives the offset per column at both corners.
+The same early clock pays for the banks' input hold, and the fast corner
+sets its size. At the slow corner the bank wants up to about 1.05 ns of hold
+on its data and address inputs, which any lead over 0.7 ns covers together
+with the register's clock-to-output (about 0.4 ns). At the fast corner the
+lead shrinks with the cells to about a third, while the DIN hold is still
+0.37 ns. With the hold uncertainty (0.05 ns) and the register's
+clock-to-output (about 0.14 ns) a DIN path needs about 0.28 ns of lead to
+meet hold with no hold cell, so the slow-corner lead must be about 0.9 ns or
+more. We first aimed at 0.6 ns, which gave 0.11 to 0.26 ns at the fast
+corner. Every DIN path then leaned on hold cells padded to the flow's margin
+(about 1,900 cells, 0.6% of the cell area), and sign-off read +0.018 ns of
+hold at one DIN pin. The aim is now 1.1 ns, which gives about 0.3 to 0.45 ns
+at the fast corner. The clock tree stage accepts 0.9 to 1.4 ns at the slow
+corner, and the clock report holds the routed layout to 0.8 to 1.4 ns at the
+slow corner and to at least 0.3 ns at the fast corner, per memory.
 
 Hold buffers and delay cells together stay under 2% of the cell area, and
 those on the SRAM inputs are a line of their own, at most 1%. The
@@ -667,8 +674,12 @@ the builder is 100 ps.
 The memories are taken off the clock before the tree is built, so that the
 builder does not balance them with the registers. After it, each memory's
 clock pin gets a buffer of its own beside the pin, fed from the level of the
-tree that reaches the memory's read register about 0.6 ns earlier at the
-slow corner, counting 0.12 ns for that buffer. A level below a clock gate is
+tree that reaches the memory's read register about 1.1 ns earlier at the
+slow corner, counting 0.25 ns for that buffer and a tap. The tap is a
+buffer beside the level's driver, which takes the long wire to the memory
+off the tree's own net. Hung straight on the level, that wire made every
+register below the level late, and the core clock's registers spread over
+0.38 ns instead of 0.21 ns. A level below a clock gate is
 never used, and a level keeps its fanout within 8. For a bank the read
 register is the one on its read data, and for the code RAM, whose read data
 passes a mux first, a register of the code feed stands in. Our clock report
@@ -684,8 +695,27 @@ over 0.28 ns and needed about 2,400 hold cells. The runs are in
 *Badgerhole-ACQ runs*, clock tree. The sample and ring clocks get small
 trees of their own from their pins at the west and east ends.
 
-The core reset reaches about 19,300 registers. If its recovery path does not
-close with a buffered net, the reset is built like a clock tree.
+Reset trees
+~~~~~~~~~~~
+
+Each domain's synchronized reset reaches the clears of its registers
+through a tree that the placement builds like a clock tree. The core reset
+has 22,739 clears, the sample reset 793 and the ring reset 1,076. The clears
+are split at the core's middle, so that no net serves both bands across the
+middle bank row, and then halved across the wider side of their box until
+no group holds more than eight. One buffer stands at the middle of each
+group, and the buffers are grouped again in the same way, level by level,
+up to one top buffer, beside which the synchronizer's select mux is placed.
+Leaves are ``sg13g2_buf_2``, the next levels ``buf_4`` and ``buf_8``, and
+the upper levels ``buf_16``. From the third level up, each branch longer
+than 500 um gets a chain of ``buf_16`` repeaters every 500 um, and these
+nets have double spacing. Electrical repair leaves every tree net alone.
+Left to itself it cut the reset nets into pieces of about 100 um against
+crosstalk, which made chains up to 35 buffers deep and up to 5.1 ns of
+insertion at the slow corner. The planned tree has 5 levels of groups and
+up to 5 repeaters on the longest branch, so every clear of the core reset is
+5 to 10 buffers from the mux. The reset tree report gives depth, insertion
+delay, spread, and recovery and removal slack by corner and mode.
 
 Power grid
 ~~~~~~~~~~
