@@ -22,6 +22,12 @@ clocks before the clock tree. Area counts standard cells only.
 11  platform wire values        12     routed, GDS   +0.694    0         +0.038    693       0      2.511 mm2
 12  whole sign-off of run 11    12     sign-off      n/r       n/r       n/r       n/a       n/r    2.511 mm2
 13  port buffers, sign-off      12     sign-off      +0.480    0         +0.018    407       0      2.509 mm2
+14  reset tree, repaired        12     placement     -2.756    -8862.9   n/a       n/a       n/a    n/r
+15  reset tree, no repair       12     routed, GDS   +0.696    0         +0.031    n/r       0      n/r
+16  memory lead 0.9 ns          12     routed, GDS   +0.555    0         +0.036    n/r       0      n/r
+17  memory lead 1.1 ns          12     routed, GDS   +0.706    0         +0.076    n/r       0      n/r
+18  memory tap, extraction      12     routed, GDS   +0.571    0         +0.085    581       0      2.475 mm2
+19  whole sign-off, new limits  12     sign-off      +0.649    0         +0.086    581       0      2.475 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 From run 8 on, clocks are propagated through the built tree, hold is the
@@ -34,6 +40,14 @@ are whole runs of the sign-off command: run 12 was stopped in its DRC and
 wrote no figures (all its timing checks passed), and run 13's figures are the
 sign-off's own, worst over both modes and all corners, with its DRC count
 from the kit's deck.
+
+Run 14's slack is the placement's, where the worst path was a recovery check
+of the reset tree. Runs 15 to 17 read the flow's extraction with the
+platform's via resistance, a tenth of the technology LEF's; from run 18 on
+the flow extracts as the sign-off does (via resistance from the LEF,
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one). Run
+17 also had a ``--only timing`` run of the sign-off (+0.544 ns setup,
++0.077 ns hold).
 
 Synthesis slack (runs 1 and 2) is the synthesis tool's own report with
 ideal clocks and wires by fan-out, before any repair and with a 10% late
@@ -56,5 +70,10 @@ Records:
   estimates.
 - ``signoff_first.rst``: runs 12 and 13, the first whole sign-off runs, the
   last RTL change and the project's own checks.
-- ``signoff.csv``: the main figures of run 13, written by the sign-off
+- ``reset_tree.rst``: runs 14 to 18, the planned reset trees and the memory
+  clock lead.
+- ``signoff_closure.rst``: run 19 and later, the whole sign-off with the
+  closure limits, the worst paths by class, the reset trees on the sign-off's
+  parasitics, the kit's extra DRC rules and the release.
+- ``signoff.csv``: the main figures of run 19, written by the sign-off
   command (``--record``), which later runs are held to.
