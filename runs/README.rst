@@ -28,6 +28,7 @@ clocks before the clock tree. Area counts standard cells only.
 17  memory lead 1.1 ns          12     routed, GDS   +0.706    0         +0.076    n/r       0      n/r
 18  memory tap, extraction      12     routed, GDS   +0.571    0         +0.085    581       0      2.475 mm2
 19  whole sign-off, new limits  12     sign-off      +0.649    0         +0.086    581       0      2.475 mm2
+20  release bars                12     sign-off      +0.649    0         +0.086    581       0      2.475 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 From run 8 on, clocks are propagated through the built tree, hold is the
@@ -47,7 +48,8 @@ platform's via resistance, a tenth of the technology LEF's; from run 18 on
 the flow extracts as the sign-off does (via resistance from the LEF,
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one). Run
 17 also had a ``--only timing`` run of the sign-off (+0.544 ns setup,
-+0.077 ns hold).
++0.077 ns hold). Runs 19 and 20 sign off run 18's layout and carry its
+overflow and cell area.
 
 Synthesis slack (runs 1 and 2) is the synthesis tool's own report with
 ideal clocks and wires by fan-out, before any repair and with a 10% late

@@ -305,7 +305,30 @@ stays an open item in the README.
 Release bars
 ------------
 
-@RELEASE@
+Run 20 is ``signoff run signoff/acq.toml --release --out
+build/signoff/release`` on run 19's build in the same clean checkout, right
+after run 19 had recorded its figures (the sign-off refuses ``--release``
+and ``--record`` in one run). It took 43 minutes::
+
+    PASS  bench        17 of 17 items passed, 56 s
+            note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 1528 s
+    PASS  drc          3 of 3 items passed, 2577 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS acq: 30 passed; not applicable: lock, frozen, levels, faults
+
+Nothing was open. The lock check is not applicable in a checkout outside
+the project's home, which holds no copy of the locked limits to compare
+with; in the working tree ``signoff lock`` passes.
+
+Release 1.0 thus took ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout (layout, views, whole sign-off and every own check, run 19, 77
+minutes, exit 0) and then the release bars (run 20, 43 minutes, SIGNOFF
+PASS).
+
+Every figure in the README's table was compared with these two runs and
+comes from run 19.
 
 CI time
 -------
