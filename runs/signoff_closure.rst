@@ -22,7 +22,6 @@ checkout of commit ``efb9cae``, which rebuilt the block and ran the whole
 sign-off with ``--record``::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      3 of 3 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 32 s
