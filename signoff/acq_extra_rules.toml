@@ -1,6 +1,9 @@
 include = ["signoff/acq.limits.toml"]
 name = "acq"
 design = "design.json"
+# The deck of 179 rules runs flat on one core and did not end within 180 minutes (patience 3):
+# this configuration gives each deck 300 minutes
+patience = 5
 
 # the layout under test, build/acq unless given with -D layout=FOLDER
 [vars]
