@@ -94,30 +94,39 @@ CI_FUNCTION_CORES ?= $(shell n=$$(nproc); echo $$(( n > 10 ? n - 8 : 2 )))
 
 .PHONY: ci-function ci-layout
 
+# Each step's wall time goes to CI_TIMES, so that a slow landing shows which step bounds it
+CI_TIMES = $(ACQ_BUILD)/reports/ci_times.txt
+ci_step = @start=$$(date +%s); echo "== $(2)"; $(1) || exit 1; \
+  echo "$(3) $(2): $$(( $$(date +%s) - start )) s" >> $(CI_TIMES)
+
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+	@mkdir -p $(dir $(CI_TIMES)); rm -f $(CI_TIMES)
+	@start=$$(date +%s); $(MAKE) -j2 --output-sync=target ci-function ci-layout; status=$$?; \
+	  echo "all: $$(( $$(date +%s) - start )) s" >> $(CI_TIMES); cat $(CI_TIMES); exit $$status
 
 ci-function:
-	$(MAKE) -j1 audit-test
-	python3 model/test_model.py
-	$(MAKE) -j1 xcheck
-	$(MAKE) -j1 xcheck-test
-	$(MAKE) -j1 mutant-proofs
-	$(MAKE) -j1 mutant-proofs-test
-	$(SIGNOFF) run signoff/acq.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) --out build/signoff/ci_function
+	$(call ci_step,$(MAKE) -j1 audit-test,audit-test,function)
+	$(call ci_step,python3 model/test_model.py,model,function)
+	$(call ci_step,$(MAKE) -j1 xcheck,xcheck,function)
+	$(call ci_step,$(MAKE) -j1 xcheck-test,xcheck-test,function)
+	$(call ci_step,$(MAKE) -j1 mutant-proofs,mutant-proofs,function)
+	$(call ci_step,$(MAKE) -j1 mutant-proofs-test,mutant-proofs-test,function)
+	$(call ci_step,$(SIGNOFF) run signoff/acq.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) \
+	  --out build/signoff/ci_function,signoff $(CI_FUNCTION_CHECKS),function)
 
 ci-layout:
-	$(MAKE) -j1 synth
-	$(MAKE) -j1 final gds
-	$(MAKE) -j1 check-floorplan
-	$(MAKE) -j1 early
-	$(SIGNOFF) run signoff/acq.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff/ci_layout
-	$(MAKE) -j1 equiv-final
-	$(MAKE) -j1 scan-flush
-	$(MAKE) -j1 own-checks SIGNOFF_OUT=build/signoff/ci_layout
-	$(MAKE) -j1 handoff
-	$(MAKE) -j1 check-views
-	$(MAKE) -j1 picture
+	$(call ci_step,$(MAKE) -j1 synth,synth,layout)
+	$(call ci_step,$(MAKE) -j1 final gds,final gds,layout)
+	$(call ci_step,$(MAKE) -j1 check-floorplan,check-floorplan,layout)
+	$(call ci_step,$(MAKE) -j1 early,early,layout)
+	$(call ci_step,$(SIGNOFF) run signoff/acq.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff/ci_layout,\
+	  signoff $(CI_LAYOUT_CHECKS),layout)
+	$(call ci_step,$(MAKE) -j1 equiv-final,equiv-final,layout)
+	$(call ci_step,$(MAKE) -j1 scan-flush,scan-flush,layout)
+	$(call ci_step,$(MAKE) -j1 own-checks SIGNOFF_OUT=build/signoff/ci_layout,own-checks,layout)
+	$(call ci_step,$(MAKE) -j1 handoff,handoff,layout)
+	$(call ci_step,$(MAKE) -j1 check-views,check-views,layout)
+	$(call ci_step,$(MAKE) -j1 picture,picture,layout)
 
 # From a clean checkout to GDS and the hand-off views, then the whole sign-off and every check of
 # the project's own, each seen failing on its bad input too. The two long runs of the saturation
