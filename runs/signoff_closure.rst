@@ -55,6 +55,10 @@ sign-off with ``--record``::
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS acq: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The project's own checks ran after it. The first lines of the floorplan
+check on the release layout::
+
     PASS outline: die 4825.44 x 1391.04 um, 3.47:1 with the long edges north and south
     PASS lanes: 12 banks in 4 columns of three rows, 1 code RAM
     PASS utilization: 61.9% of the core (scan cells 2268811 um2, macros 1829356 um2)
@@ -88,6 +92,13 @@ sign-off with ``--record``::
     PASS pins: 85 signal pins by interface
     PASS scan cells: 24618 scan registers, 0 registers without scan
     PASS synchronizers: 30 registers in 11 synchronizers, 17 first stages
+
+The scan flush check must fail on its failing input, a copy of the netlist
+in which register 1000 of chain 3 is left out of its chain
+(``make scan-flush-test``). The lines below are from that bad copy, not from
+the release netlist, and the target passed because the check failed on
+chain 3 alone, one cycle short of its length::
+
     ERROR chain 3 bit 0: sent 1, scan_out 0 3791 cycles later
     ERROR chain 3 bit 3: sent 0, scan_out 1 3791 cycles later
     ERROR chain 3 bit 4: sent 1, scan_out 0 3791 cycles later
