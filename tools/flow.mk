@@ -121,3 +121,50 @@ reset-report: $(ACQ_BUILD)/6_final.odb flow/reset_report.tcl
 	  done; \
 	done
 	cat $(RESET_REPORT)
+
+# Power of the final layout by unit, lane register group, bank and class, on the activity and the
+# typical parasitics of the sign-off's power check of the same layout, which runs first:
+#   signoff run signoff/acq.toml --only power --out build/signoff/power_breakdown
+# The lanes' enable rates come from an RTL run of the workload over the same window, with
+# tb/enable_counts.sv bound into every lane, in the same simulator and with the same seed.
+POWER_DIR ?= $(dir $(ACQ_BUILD))power
+POWER_SIGNOFF ?= build/signoff/power_breakdown
+POWER_THREADS := 3
+POWER_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_256x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+POWER_BENCH = $(shell sed -e 's/\#.*//' $(ACQ_RTL_LIST)) tb/acq_tb_pkg.sv tb/acq_tb_if.sv tb/acq_tb.sv \
+  tb/enable_counts.sv
+POWER_ACTIVITY = $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_WINDOW_LOG = $(POWER_SIGNOFF)/activity/run.log
+
+.PHONY: power-breakdown
+
+$(POWER_DIR)/rtl/bench: $(POWER_BENCH) tb/sim_clock_gate.sv
+	mkdir -p $(POWER_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module acq_tb -Itb -Irtl $(POWER_SRAM_MODELS) tb/sim_clock_gate.sv $(POWER_BENCH) \
+	  --Mdir $(POWER_DIR)/rtl -o bench -j $(POWER_THREADS) > $(POWER_DIR)/rtl_build.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/rtl_build.log; exit 1; }
+
+$(POWER_DIR)/enable_counts.log: $(POWER_DIR)/rtl/bench $(POWER_WINDOW_LOG)
+	set -- $$(sed -n 's/^FIGURE search_\(start\|end\)_ns \([0-9.]*\)$$/\2/p' $(POWER_WINDOW_LOG)); \
+	  test $$# -eq 2 || { echo "no power window in $(POWER_WINDOW_LOG)"; exit 1; }; \
+	  $< +verilator+seed+1 +test=workload +period_ns=7.692 +enable_from_ns=$$1 +enable_to_ns=$$2 > $@.new 2>&1; \
+	  grep -q '^BENCH PASS' $@.new || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+# The layout is read as it stands and never rebuilt here, because the activity and the parasitics
+# belong to the layout that the sign-off run read.
+power-breakdown: flow/power_breakdown.tcl flow/power_breakdown.py $(POWER_DIR)/enable_counts.log
+	spef=$$(ls $(POWER_SIGNOFF)/parasitics/typ_*.spef | head -1); \
+	  test -n "$$spef" -a -f $(POWER_ACTIVITY) -a -f $(POWER_SIGNOFF)/power/instances.tsv \
+	  || { echo "no sign-off power run in $(POWER_SIGNOFF)"; exit 1; }; \
+	  test -f $(ACQ_BUILD)/6_final.odb || { echo "no final layout in $(ACQ_BUILD)"; exit 1; }; \
+	  POWER_DIR=$(POWER_DIR) INPUT_DB=$(ACQ_BUILD)/6_final.odb MODE_SDC=constraints/acq_func.sdc SPEF=$$spef \
+	  ACTIVITY=$(POWER_ACTIVITY) $(LAYPNR) -threads $(POWER_THREADS) -exit -no_init \
+	  -log $(POWER_DIR)/power_breakdown.log flow/power_breakdown.tcl > /dev/null
+	python3 flow/power_breakdown.py --instances $(POWER_DIR)/instances.tsv --still $(POWER_DIR)/flops_still.tsv \
+	  --nets $(POWER_DIR)/nets.tsv \
+	  --log $(POWER_DIR)/power_breakdown.log --activity $(POWER_ACTIVITY) --activity-log $(POWER_WINDOW_LOG) \
+	  --enables $(POWER_DIR)/enable_counts.log --reference $(POWER_SIGNOFF)/power/instances.tsv \
+	  --output $(POWER_DIR)/breakdown.rst
