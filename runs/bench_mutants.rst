@@ -157,3 +157,120 @@ Not checked: survivor 102 has neither a test nor a proof. The saturation
 run and the proofs are outside the sign-off, so the saturation lines stay
 uncovered in its coverage figures and the three proved survivors still count
 as survivors there.
+
+Survivor 102
+------------
+
+Survivor 102 keeps lane 2's ``stage_valid`` when a go or a stop arrives
+(``rtl/acq_lane.sv:507`` in the mutation check). After a stop in mid-sweep
+the lane finishes the hypotheses already in its adder tree: their bank words
+are written, and in the last block their final sums go to the sorter. We
+applied the survivor by hand to a copy of the RTL and ran all twelve runs on
+it and on the design, with a probe bound into the core that logged each
+stop, each late sum at the sorter, each sorter clear and each result copy.
+The probe and the copy stayed in the build folder.
+
+Lane 2 had hypotheses in flight at four stops in the twelve runs: the ABORT
+in ``code_busy``, the sample resets in ``overrun`` and ``resets``, and the
+ABORT in the last block's sweep in ``backpressure``. Only the last sends
+late sums. The survivor's three extra sums reach the sorter 11, 13 and 15
+core cycles after the stop, and the next clear came about 5,800 cycles
+later::
+
+    PROBE stop at 293735.8 ns (cycle 38188), lane 2 stage_valid 1010101
+    PROBE lane 2 sum at the sorter 15 cycles after the stop (outcome 2)
+    PROBE snapshot 20 core cycles after the stop
+    PROBE sorter clear 5798 cycles after the stop
+
+We then went through every place where the late writes and sums could
+show. The ring copies the results 20 to 24 core cycles after the stop in
+every run, after the last late sum, and takes zeros for the peaks, the noise
+sum, the first block, the block count and ``SAT`` after any outcome but
+``DONE``, which the interface specification fixes. ``OUTCOME`` is set by
+the sequencer at the stop. A late sum sets lane 2's saturation flag only
+after some 14,000 blocks, and the next go clears the flag before any merge
+reads it. The noise sum takes the late sums, and the next START clears it.
+An overrun stop never finds anything in flight, because the sequencer takes
+the out-of-order block only when every lane is ready, and a sample reset
+holds START refused for at least 500 ns. That leaves a START sent as early
+as the ring allows after an ABORT. With START frames back to back behind
+the ABORT, the second frame is sent and the clear comes 52 core cycles after
+the stop, 36 after the survivor's last sum::
+
+    PROBE lane 2 sum at the sorter 16 cycles after the stop (outcome 2)
+    PROBE snapshot 20 core cycles after the stop
+    PROBE sorter clear 52 cycles after the stop
+    [359453.900 ns] START 1 behind the ABORT was sent
+
+So no port shows the survivor at the interface's clocks. ``backpressure``
+now runs that step: the first START sent behind the ABORT starts a search in
+the next block, which must match the model, and the result registers must
+hold the ``ABORTED`` zeros until it ends. The result check also requires
+``SAT`` in ``RES_STATUS`` to read 0 after every outcome other than ``DONE``,
+as the specification states, where it had been masked. The run's simulated
+time grows from 719 us to 784 us. Both pass on the design and on the
+survivor, as they must.
+
+``make mutant-proofs`` now proves that the survivor changes nothing at the
+ports, in five tasks that split the ring node from the core at the command
+channel. A single model of both, each on its own clock, was still open after
+20 minutes in PDR. *Testbench of acq*, section Mutants that no run can
+catch, gives the properties, the assumptions between the two halves and why
+they are enough. The nine tasks take two and a half minutes (``late`` 106 s),
+and ``make mutant-proofs-test`` fails each of them on a damaged copy::
+
+    SBY  5:40:41 [mutants_late] summary: engine_0 (abc pdr) returned PASS
+    SBY  5:41:28 [mutants_ring] summary:   failed assertion acq_ring_node._witness_.check_627 at ring_start_check.sv:139.7-139.43 step 375
+    SBY  5:42:22 [mutants_late] summary:   failed assertion late_sums_top._witness_.check_1216 at late_sums_top.sv:371.7-371.44 step 185
+    every proof fails on its damaged copy, as it must
+
+We ran ``signoff run signoff/acq.toml --only bench,mutants,coverage -j 4``
+once after the changes (``build/signoff/m102``), against the run before
+them (``build/signoff/tests_work``). The draw is the same, and survivor 102
+still counts as a survivor there, since the sign-off does not read the
+proofs::
+
+    PASS  bench        17 of 17 items passed, 106 s
+    PASS  mutants      2 of 2 items passed, 1002 s
+       all pass 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+       control pass 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+    PASS  coverage     3 of 3 items passed, 149 s
+
+===========================================  ========  ========
+Figure                                       Before    After
+===========================================  ========  ========
+Bench items passed                           17 / 17   17 / 17
+Bench run time, all runs (sign-off)          64 s      47 s
+Mutants caught, overall draw of 30           28 (93%)  28 (93%)
+Mutants caught, control draw of 20           18 (90%)  18 (90%)
+Survivors left                               4         4
+Survivors proved to change no port           3         4
+Mutation check time                          1,174 s   1,002 s
+Coverage, lines                              98.7%     98.7%
+Coverage, branches                           98.9%     98.9%
+===========================================  ========  ========
+
+The two runs shared the machine with other work, and the shorter times
+after come from a lighter load, not from the bench. The added step costs
+about 65 us of simulated time, some 9% of ``backpressure``.
+
+Not checked: the proofs leave out a core clock that stops in a sample or
+ring reset while the ring clock runs, which *Testbench of acq* argues
+instead, and three steps between the two proof halves are read off the RTL.
+The proofs hold for a ring cycle of five or six core cycles, so they do not
+cover other clock ratios.
+
+While building the core model we found that a ring reset that meets a code
+write in the two core cycles before the loader takes it can be decoded as a
+START, because ``cmd_kind`` returns to 0 (START) at once while the request
+is still in the core's synchronizer and the ring reset flag is not yet up.
+In the ``ring_reset`` run, steps 11 and 12 of the code sweep start such a
+search, and ``STATUS`` reads ``ACTIVE`` although no START was written::
+
+    PROBE start_request at 1970445.6 ns, ring cmd_req 0 kind 0
+    EXP code sweep step 11: STATUS 0005 RES_STATUS 0000
+
+We did not follow that search to its end. The run passes because it does
+not check ``ACTIVE`` or ``OUTCOME`` in that sweep. This is open: a check
+there would fail on the design and stop the mutation check, so it waits for
+a fix of the loader.

@@ -1016,8 +1016,6 @@ package acq_tb_pkg;
       for (int i = 0; i < RESULT_REGISTERS; i++) begin
         ring_read(REG_RESULTS + 7'(i), value);
         expected = expected_register(i, first, outcome);
-        // SAT is stated for a finished search only
-        if (i == 0 && outcome != OUTCOME_DONE) value[3] = 1'b0;
         if (value !== expected) begin
           bad++;
           if (bad <= 6)
@@ -1529,6 +1527,8 @@ package acq_tb_pkg;
       int completed;
       int limit;
       int tag;
+      int start_tags [6];
+      int start_sent;
       real last_edge;
       real header_time;
       real s0_time;
@@ -1604,6 +1604,40 @@ package acq_tb_pkg;
       check_results(0, OUTCOME_ABORTED, "ABORT in the last block's sweep");
       wait_ring_cycles(400);
       expect_no_packet("ABORT in the last block's sweep");
+
+      // The same ABORT with START frames back to back behind it, so that the next search starts
+      // as early as the ring allows while the aborted search's last sums are on their way to the
+      // sorter. The first START sent lands in the block after the aborted search, and that
+      // search must match the model. Until it ends the result registers hold the ABORTED zeros.
+      start_search(first_block, "START right behind an ABORT");
+      wait_block_end(first_block + case_search_blocks - 1, last_edge);
+      wait_until(last_edge + 300.0 * clk_period);
+      push_frame_now(1'b1, REG_CONTROL, 16'h0002, tag, s0_time);
+      for (int i = 0; i < 6; i++) begin
+        ring_push_frame(NODE_ADDRESS, 1'b1, REG_CONTROL, 16'h0001, start_tags[i]);
+      end
+      ring_wait_answer(tag, answer);
+      if (answer.answer !== ANSWER_SENT)
+        fail($sformatf("ABORT with STARTs behind it answered %03b", answer.answer));
+      start_sent = -1;
+      for (int i = 0; i < 6; i++) begin
+        ring_wait_answer(start_tags[i], answer);
+        if (answer.answer === ANSWER_SENT && start_sent < 0) begin
+          start_sent = i;
+        end else if (start_sent >= 0 && answer.answer !== ANSWER_REFUSED) begin
+          fail($sformatf("START %0d behind the ABORT, after a sent one, answered %03b", i, answer.answer));
+        end else if (start_sent < 0 && answer.answer !== ANSWER_BUSY && answer.answer !== ANSWER_REFUSED) begin
+          fail($sformatf("START %0d behind the ABORT answered %03b", i, answer.answer));
+        end
+      end
+      if (start_sent < 0) begin
+        fail("no START behind the ABORT was sent");
+      end else begin
+        note($sformatf("START %0d behind the ABORT was sent", start_sent));
+        check_start_window(start_tags[start_sent], first_block + case_search_blocks);
+        check_results(0, OUTCOME_ABORTED, "START right behind an ABORT");
+        finish_search(first_block + case_search_blocks, "START right behind an ABORT");
+      end
 
       // ABORT swept one ring cycle at a time across the header: the search
       // is aborted with no report, or the report completes, and the order

@@ -54,14 +54,17 @@ bench-saturation-test: $(BENCH_DIR)/obj/bench
 	grep -q "^SUMS lane 3: 512 checked, 1 wrong" $(BENCH_DIR)/saturation_bad.log
 	@echo "the saturation run fails on the damaged case, as it must"
 
-# Proofs that three survivors of the mutation check change nothing at the ports: lane 11's sample
-# counter without its reset, the front end's dump flag loaded on every cycle, and lane 11's PHASE
-# write select inverted. Each survivor is the RTL with its patch from tb/proofs applied. Passes
-# only when every task proves its property.
+# Proofs that four survivors of the mutation check change nothing at the ports: lane 11's sample
+# counter without its reset, the front end's dump flag loaded on every cycle, lane 11's PHASE write
+# select inverted, and lane 2's pipeline not cleared by a go or a stop. Each survivor is the RTL
+# with its patch from tb/proofs applied. The last takes five tasks, two on the ring node and three
+# on the core. Passes only when every task proves its property.
 PROOF_DIR ?= build/proofs
-PROOF_RTL := acq_sync acq_pipe acq_clock_gate acq_bank_sram acq_cfg acq_seq acq_lane acq_smp_front
-PROOF_CHECKS := cell_stubs lane_count_check lane_dump_check front_dump_check phase_select_top
-PROOF_TASKS := count front lane phase
+PROOF_RTL := acq_reset_sync acq_reset_flag acq_sync acq_pipe acq_clock_gate acq_bank_sram acq_ring_node \
+             acq_cfg acq_seq acq_lane acq_smp_front
+PROOF_CHECKS := cell_stubs lane_count_check lane_dump_check front_dump_check phase_select_top \
+                ring_start_check late_sums_top late_sums_lane_check
+PROOF_TASKS := count front lane phase ring kind contract late empty
 
 .PHONY: mutant-proofs mutant-proofs-test
 
@@ -72,6 +75,8 @@ define proof_sources
 	for name in $(PROOF_RTL); do sed '/^ *assert property/d' rtl/$$name.sv > $(1)/src/$$name.sv; done
 	patch -s -o - $(1)/src/acq_lane.sv tb/proofs/lane_count_reset.patch > $(1)/src/acq_lane_count.sv
 	patch -s -o - $(1)/src/acq_smp_front.sv tb/proofs/front_dump_load.patch > $(1)/src/acq_smp_front_dump.sv
+	patch -s -o - $(1)/src/acq_lane.sv tb/proofs/lane_stage_clear.patch > $(1)/src/acq_lane_stage.sv
+	cp $(1)/src/acq_cfg.sv $(1)/src/acq_cfg_late.sv
 	for name in $(PROOF_CHECKS); do cp tb/proofs/$$name.sv $(1)/src/; done
 	cp tb/proofs/mutants.sby $(1)/
 endef
@@ -85,8 +90,10 @@ mutant-proofs:
 	for task in $(PROOF_TASKS); do grep -q "DONE (PASS, rc=0)" $(PROOF_DIR)/$$task.log || { echo "FAILED: proof $$task"; exit 1; }; done
 
 # Each property must fail on a damaged copy: a counter never reloaded, a dump flag from the wrong
-# bit, a lane that takes a block without its first sample, and the PHASE select inverted in
-# lane 10, whose own word is not the last of the copy
+# bit, a lane that takes a block without its first sample, the PHASE select inverted in lane 10,
+# whose own word is not the last of the copy, a ring node that takes START while ACTIVE and changes
+# cmd_kind while it waits for the acknowledge to fall, a loader that starts on any command, and a
+# lane that ignores a stop
 PROOF_BAD_DIR ?= build/proofs_bad
 
 mutant-proofs-test:
@@ -95,6 +102,10 @@ mutant-proofs-test:
 	sed -i 's/            blk_dump <= blk_flags_in\[1\];/            blk_dump <= blk_flags_in[0];/' $(PROOF_BAD_DIR)/src/acq_smp_front_dump.sv
 	sed -i 's/(state == STATE_ARMED && st_first)/(state == STATE_ARMED)/' $(PROOF_BAD_DIR)/src/acq_lane.sv
 	sed -i 's/parameter int LANE = 11/parameter int LANE = 10/' $(PROOF_BAD_DIR)/src/phase_select_top.sv
+	sed -i 's/refused = active | core_reset | smp_rst_flag/refused = core_reset | smp_rst_flag/' $(PROOF_BAD_DIR)/src/acq_ring_node.sv
+	sed -i 's/^\( *\)COMMAND_RELEASE: begin$$/&\n\1    cmd_kind <= KIND_CODE;/' $(PROOF_BAD_DIR)/src/acq_ring_node.sv
+	sed -i 's/start_request <= (kind == KIND_START) \& ~core_active;/start_request <= ~core_active;/' $(PROOF_BAD_DIR)/src/acq_cfg_late.sv
+	sed -i 's/^    end else if (stop) begin$$/    end else if (1'"'"'b0) begin/' $(PROOF_BAD_DIR)/src/acq_lane_stage.sv
 	cd $(PROOF_BAD_DIR) && for task in $(PROOF_TASKS); do \
 	  timeout 1200 sby -f mutants.sby $$task > $$task.log 2>&1; \
 	  grep -E "summary: engine|failed assertion|DONE" $$task.log; \
