@@ -84,6 +84,16 @@ proc clock_driver {pin} {
   return ""
 }
 
+proc level_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc arrival {iterm} {
   set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [get_property [get_pins $name] arrival_max_rise]
@@ -164,11 +174,19 @@ foreach pin $memory_pins {
     lappend levels $driver
     # The memory's buffer must leave the level within the fanout limit of 8
     set level_arrival [arrival $driver]
-    set loads [expr {[llength [[$driver getNet] getITerms]] - 1}]
+    set loads [level_loads [$driver getNet]]
     if {$loads < 8 && ($best eq "" || abs($level_arrival - $aim) < abs([lindex $best 1] - $aim))} {
       set best [list $driver $level_arrival]
     }
     set sink [[$driver getInst] findITerm A]
+  }
+  # Above the root buffer the clock pin's own net is a level too, with room for taps
+  if {[clock_driver $sink] eq "" && [$sink getNet] eq $clock_net && [llength $levels]} {
+    lappend levels $sink
+    set level_arrival [arrival $sink]
+    if {abs($level_arrival - $aim) < abs([lindex $best 1] - $aim) && [level_loads [$sink getNet]] < 8} {
+      set best [list $sink $level_arrival]
+    }
   }
   if {$best eq ""} {
     error "no clock tree level found above [$read_register getName]"
@@ -235,38 +253,117 @@ proc memory_offsets {name} {
   return $offsets
 }
 
-# A memory short of the window moves one level up the tree, where the level has room, and the
-# offsets are timed again. Its tap, buffer and wire take more than the 0.25 ns allowed above where
-# the level lies far from the memory.
+# Each memory tries its tap on every level of its branch that has room, with the tap at two
+# strengths and with or without a relay buffer halfway to the memory, and keeps the choice whose
+# slow-corner lead lies in the window nearest the aim. The delay of the tap, the wire and the
+# memory's buffer grows with the distance from the level's driver, which the aim above can only
+# guess, and a shallow tree leaves little room to guess wrong. A second pass settles each choice
+# against the loads that the others put on the shared levels.
 set offset_window {0.9 1.4}
-for {set pass 0} {$pass < 3} {incr pass} {
-  set moved 0
-  dict for {name level} $memory_levels {
-    lassign $level levels index
-    lassign [memory_offsets $name] slow fast
-    if {$slow >= [lindex $offset_window 0]} continue
-    for {set up [expr {$index + 1}]} {$up < [llength $levels]} {incr up} {
-      set net [[lindex $levels $up] getNet]
-      if {[llength [$net getITerms]] - 1 < 8} break
-    }
-    if {$up >= [llength $levels]} continue
-    set tap [$block findInst clock_tap_[string map {\\ "" [ _ ] _ . _} $name]]
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $net
-    $tap setLocation {*}[[[lindex $levels $up] getInst] getLocation]
-    dict set memory_levels $name [list $levels $up]
-    incr moved
-  }
-  if {$moved == 0} break
-  estimate_parasitics -placement
+set tap_masters {sg13g2_buf_8 sg13g2_buf_16}
+
+proc memory_suffix {name} {
+  return [string map {\\ "" [ _ ] _ . _} $name]
 }
+
+proc place_tap {name levels index master relay} {
+  global block db
+  set suffix [memory_suffix $name]
+  set tap [$block findInst clock_tap_$suffix]
+  set buffer [$block findInst clock_buffer_$suffix]
+  set tap_net [$block findNet clock_tapped_$suffix]
+  set level [lindex $levels $index]
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect [$level getNet]
+  $tap setLocation {*}[[$level getInst] getLocation]
+  if {[[$tap getMaster] getName] ne $master} {
+    $tap swapMaster [$db findMaster $master]
+  }
+
+  set relay_buffer [$block findInst clock_relay_$suffix]
+  [$buffer findITerm A] disconnect
+  if {$relay} {
+    if {$relay_buffer eq "NULL"} {
+      set relay_buffer [new_buffer clock_relay_$suffix sg13g2_buf_16 0 0]
+      [$relay_buffer findITerm X] connect [new_net clock_relayed_$suffix]
+    }
+    lassign [$tap getLocation] tap_x tap_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    $relay_buffer setLocation [expr {($tap_x + $buffer_x) / 2}] [expr {($tap_y + $buffer_y) / 2}]
+    [$relay_buffer findITerm A] connect $tap_net
+    [$buffer findITerm A] connect [$block findNet clock_relayed_$suffix]
+  } else {
+    if {$relay_buffer ne "NULL"} {
+      [$relay_buffer findITerm A] disconnect
+    }
+    [$buffer findITerm A] connect $tap_net
+  }
+}
+
+proc lead_score {slow} {
+  global offset_window memory_offset
+  lassign $offset_window low high
+  set score [expr {abs($slow - $memory_offset)}]
+  if {$slow < $low || $slow > $high} {
+    set score [expr {$score + 10.0}]
+  }
+  return $score
+}
+
+set memory_choices [dict create]
+dict for {name level} $memory_levels {
+  dict set memory_choices $name [list [lindex $level 1] sg13g2_buf_8 0]
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+  dict for {name level} $memory_levels {
+    set levels [lindex $level 0]
+    set best [list {*}[dict get $memory_choices $name] [lead_score [lindex [memory_offsets $name] 0]]]
+    set tap [$block findInst clock_tap_[memory_suffix $name]]
+    for {set candidate 0} {$candidate < [llength $levels]} {incr candidate} {
+      # The level must stay within the fanout limit of 8 with the tap on it
+      set net [[lindex $levels $candidate] getNet]
+      set loads [level_loads $net]
+      if {[[$tap findITerm A] getNet] eq $net} {
+        incr loads -1
+      }
+      if {$loads >= 8} continue
+      foreach master $tap_masters {
+        foreach relay {0 1} {
+          place_tap $name $levels $candidate $master $relay
+          estimate_parasitics -placement
+          set score [lead_score [lindex [memory_offsets $name] 0]]
+          if {$score < [lindex $best 3]} {
+            set best [list $candidate $master $relay $score]
+          }
+        }
+      }
+    }
+    lassign $best index master relay
+    place_tap $name $levels $index $master $relay
+    dict set memory_choices $name [list $index $master $relay]
+    dict set memory_levels $name [list $levels $index]
+  }
+}
+
+# Relays that no memory kept
+dict for {name choice} $memory_choices {
+  set suffix [memory_suffix $name]
+  set relay_buffer [$block findInst clock_relay_$suffix]
+  if {[lindex $choice 2] == 0 && $relay_buffer ne "NULL"} {
+    odb::dbInst_destroy $relay_buffer
+    odb::dbNet_destroy [$block findNet clock_relayed_$suffix]
+  }
+}
+estimate_parasitics -placement
 
 puts "Memory clock offsets (ns), least lead on the read and input registers: memory, level, slow, fast"
 set outside {}
 dict for {name level} $memory_levels {
   lassign $level levels index
   lassign [memory_offsets $name] slow fast
-  puts [format "  %-48s %-24s %6.3f %6.3f" $name [[[lindex $levels $index] getNet] getName] $slow $fast]
+  lassign [dict get $memory_choices $name] index master relay
+  puts [format "  %-48s %-24s %6.3f %6.3f  %s%s" $name [[[lindex $levels $index] getNet] getName] $slow $fast \
+    $master [expr {$relay ? " with relay" : ""}]]
   if {$slow < [lindex $offset_window 0] || $slow > [lindex $offset_window 1]} {
     lappend outside $name
   }
