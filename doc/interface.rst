@@ -194,7 +194,8 @@ Bit    Name              Meaning
 =====  ================  ==================================================================
 0      ``ACTIVE``        a START was accepted and its search has not ended
 1      ``BUSY``          a core-bound command is still crossing
-2      ``CORE_RESET``    the core is in reset, or was within the last few ring cycles
+2      ``CORE_RESET``    the core is in reset, or was within the last few ring cycles, or the
+                         ring domain left its own reset within the last few ring cycles
 3      ``SMP_RESET``     the sample domain is in reset, or was within the last few ring cycles
 4      ``CMD_DROPPED``   sticky: a core-bound command was dropped by a core reset
 5      ``CODE_DROPPED``  a code write was dropped by a ring reset (cleared by the next code write)
@@ -368,7 +369,11 @@ Reset alone        Effect
                    ``ring_out`` is 0. A search that has passed its configuration copy runs on
                    and reports on the peak link, and ``ACTIVE`` reads 1 again once the ring
                    domain is out of reset. During the copy it ends with ``TORN``. A code write
-                   caught by the reset is not written and sets ``CODE_DROPPED``.
+                   caught by the reset is not written and sets ``CODE_DROPPED``, unless the
+                   reset withdrew it before the core took it, which leaves ``CODE_DROPPED``
+                   unchanged. An ABORT caught by the reset either reaches the core, which ends
+                   the search with no report and leaves ``OUTCOME`` at ``NONE``, or is lost,
+                   and the search runs on. A caught command never starts a search.
 =================  ===============================================================================
 
 A raw reset sets the other domains' status flags asynchronously, and the

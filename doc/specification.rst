@@ -488,6 +488,14 @@ otherwise drops it with its status. The window is longer than the flag's
 path through its three flops, so a ring reset that clears the registers
 during the last capture is still seen.
 
+The command kind is the one ring register without a reset. A ring reset
+drops the command request at once, but the core may already hold the
+request in its synchronizer and read the kind two cycles later. Had the
+kind been cleared to START, a code write caught that way would start a
+search. Held through the reset, the kind stays the one sent, so the code
+write takes the commit rule and is dropped with ``CODE_DROPPED``. The kind
+changes only when the node sends a new command.
+
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
 at most one core period, with ``set_false_path -hold``. There are no clock
 groups and no blanket exceptions.

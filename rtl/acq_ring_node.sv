@@ -331,7 +331,6 @@ module acq_ring_node #(
         if (!ring_rst_n) begin
             command_state <= COMMAND_IDLE;
             cmd_req <= 1'b0;
-            cmd_kind <= KIND_START;
             cmd_code_addr <= '0;
             command_dropped <= 1'b0;
             code_words <= '0;
@@ -343,14 +342,7 @@ module acq_ring_node #(
                         cmd_req <= 1'b1;
                     end
                     if (send_code) begin
-                        cmd_kind <= KIND_CODE;
                         cmd_code_addr <= code_address;
-                    end
-                    if (send_start) begin
-                        cmd_kind <= KIND_START;
-                    end
-                    if (send_abort) begin
-                        cmd_kind <= KIND_ABORT;
                     end
                 end
                 COMMAND_REQUEST: begin
@@ -386,6 +378,22 @@ module acq_ring_node #(
             end else if ((command_state == COMMAND_REQUEST) & acknowledge_sync & (cmd_kind == KIND_CODE)
                          & ({1'b0, cmd_code_addr} == code_words)) begin
                 code_words <= code_words + 9'd1;
+            end
+        end
+    end
+
+    // The kind has no reset. A ring reset withdraws cmd_req at once, but the core may already hold
+    // the request in its synchronizer and still read the kind, which must then be the one sent.
+    always_ff @(posedge ring_clk) begin
+        if (command_state == COMMAND_IDLE) begin
+            if (send_code) begin
+                cmd_kind <= KIND_CODE;
+            end
+            if (send_start) begin
+                cmd_kind <= KIND_START;
+            end
+            if (send_abort) begin
+                cmd_kind <= KIND_ABORT;
             end
         end
     end
