@@ -260,17 +260,79 @@ instead, and three steps between the two proof halves are read off the RTL.
 The proofs hold for a ring cycle of five or six core cycles, so they do not
 cover other clock ratios.
 
-While building the core model we found that a ring reset that meets a code
-write in the two core cycles before the loader takes it can be decoded as a
-START, because ``cmd_kind`` returns to 0 (START) at once while the request
-is still in the core's synchronizer and the ring reset flag is not yet up.
-In the ``ring_reset`` run, steps 11 and 12 of the code sweep start such a
-search, and ``STATUS`` reads ``ACTIVE`` although no START was written::
+Ring reset during a code write
+------------------------------
 
-    PROBE start_request at 1970445.6 ns, ring cmd_req 0 kind 0
-    EXP code sweep step 11: STATUS 0005 RES_STATUS 0000
+While building the core model we found that a ring reset could turn a code
+write into a START. The ring node reset ``cmd_kind`` to START at once,
+while the request could still sit in the core's synchronizer with the ring
+reset flag not yet up. If the reset came in the two core cycles before the
+loader took the request, the loader read START and started a search on a
+configuration that the reset was clearing, which then ended ``TORN``. Steps
+11 and 12 of the code sweep in ``ring_reset`` did this, and ``STATUS`` read
+``ACTIVE`` although no START was written. The run passed because that sweep
+checked neither ``ACTIVE`` nor ``OUTCOME``. The interface specification
+(Resets) says that a code write caught by a ring reset is not written and
+sets ``CODE_DROPPED``.
 
-We did not follow that search to its end. The run passes because it does
-not check ``ACTIVE`` or ``OUTCOME`` in that sweep. This is open: a check
-there would fail on the design and stop the mutation check, so it waits for
-a fix of the loader.
+The ring node now holds ``cmd_kind`` in a register without reset that
+changes only when the node sends a command from idle, so a request caught by
+a ring reset keeps its kind. A caught code write then goes through the
+loader's check, which sees the reset flag and drops it with
+``CODE_DROPPED``. An ABORT caught in the same two cycles was read as a START
+before, which a running search ignores, so the search went on and reported.
+It now reaches the sequencer and ends the search during the reset, with no
+report, ``ACTIVE`` 0 and ``OUTCOME`` at ``NONE``. We saw both in a sweep of
+ABORT against a ring reset on a copy of the bench, which stayed in the build
+folder. The interface specification does not give this outcome, and no run
+checks it.
+
+The code sweep now checks at every step that no search starts (``ACTIVE``
+0 after the reset, ``RES_STATUS`` 0 some 40 ring cycles later, no report),
+and sorts the step as not taken, caught or done, in that order as the reset
+moves later. A write answered as sent must be caught or done, and
+``CODE_DROPPED`` is cleared by a code write before each step so that it
+marks the step's own write. On the released ring node the run fails::
+
+    ERROR at 1980253.900 ns: code sweep step 11: ACTIVE after the ring reset, with no START written (STATUS 0005)
+    ERROR at 1981893.900 ns: code sweep step 11: RES_STATUS after a ring reset: register 40 reads 0005, expected 0000
+    ERROR at 1983293.900 ns: code sweep step 12: ACTIVE after the ring reset, with no START written (STATUS 0005)
+    ERROR at 1984933.900 ns: code sweep step 12: RES_STATUS after a ring reset: register 40 reads 0005, expected 0000
+
+With the fix it passes, and so do the other eleven runs::
+
+    [2008653.900 ns] code sweep: 11 not taken, 5 caught (3 of them answered), then done
+    acq_tb: test ring_reset finished at 2095974 ns with 0 errors
+
+Task ``kind`` now proves that ``cmd_kind`` holds through a ring reset, and
+the core model assumes no more than that, where before it let the kind
+change at any time in a ring reset. On the released ring node ``kind``
+fails at step 8, with an ABORT pending when the reset turns the kind to
+START. The damaged copy of ``make mutant-proofs-test`` now changes
+``cmd_kind`` in the kind's own register while the node waits for the
+acknowledge to fall. All nine tasks pass in 80 s (``late`` 42 s), and
+every one fails on its damaged copy::
+
+    SBY  6:00:16 [mutants_kind] summary:   failed assertion acq_ring_node._witness_.check_625 at ring_start_check.sv:145.7-145.74 step 9
+    every proof fails on its damaged copy, as it must
+
+===========================================  ========  ========
+Figure                                       Released  Fixed
+===========================================  ========  ========
+Code sweep steps that start a search         2         0
+Code sweep steps caught (answered)           3 (3)     5 (3)
+``ring_reset`` errors                        4         0
+``ring_reset`` simulated time                2,096 us  2,096 us
+Other bench runs passed                      not run   11 / 11
+Task ``kind``                                fails     passes
+===========================================  ========  ========
+
+The new checks add 21 us of simulated time to ``ring_reset``, about 1%.
+Not checked: we did not run the sign-off's bench, mutation or coverage
+check after the fix, so the figures in the tables above this section still
+stand for the released node. The bench cannot see whether a caught word
+reached the code RAM, because the reset also clears ``CODE_WORDS`` and
+every search needs the code loaded again. A fourth step between the two
+proof halves is now read off the RTL and not proved: ``cmd_kind`` has no
+reset, so it changes only at a ring edge, and ``kind`` cannot tell that
+from a change between two edges.

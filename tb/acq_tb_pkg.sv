@@ -1139,9 +1139,10 @@ package acq_tb_pkg;
       int done_run;
       int limit;
       int caught;
+      int caught_answered;
       int state;
       int after;
-      bit cleared_checked;
+      bit dropped_before;
       string text;
       string what;
       logic [15:0] status;
@@ -1235,42 +1236,67 @@ package acq_tb_pkg;
       if (torn == 0 || done == 0) fail("copy sweep did not cover the configuration copy");
       expect_no_packet("copy sweep");
 
-      // code write: CODE_DROPPED marks the writes that the reset caught
+      // code write: no search starts, and a caught write is not written. Each
+      // step is not taken (no answer, CODE_DROPPED clear), caught
+      // (CODE_DROPPED) or done (answered, CODE_DROPPED clear), in that order
+      // as the reset moves later. CODE_DROPPED is cleared before each step, so
+      // that it marks the step's own write.
       limit = 40;
       if ($value$plusargs("code_sweep=%s", text)) limit = text.atoi();
+      none = 0;
       caught = 0;
+      caught_answered = 0;
       state = 0;
       after = 0;
-      cleared_checked = 1'b0;
+      dropped_before = 1'b0;
       for (int step = 0; step < limit && after < 3; step++) begin
         what = $sformatf("code sweep step %0d", step);
+        if (dropped_before) begin
+          write_expect(REG_CODE_DATA, case_code[0], ANSWER_SENT, {what, ": code write after CODE_DROPPED"});
+          wait_command_spacing(12);
+          wait_status_bit(STATUS_CODE_DROPPED, 1'b0, 4, {what, ": CODE_DROPPED after the next code write"});
+          read_expect(REG_CODE_WORDS, 16'h0001, {what, ": CODE_WORDS after one code write"});
+        end
         wait_command_spacing(12);
         frame_with_reset(1'b1, REG_CODE_DATA, case_code[0], 3.0 * ring_period + clk_period * (step + 0.3),
                          1'b0, 1'b0, 1'b1, RESET_NS, tag, s0_time);
         ring_wait_answer(tag, answer);
+        if (answer.complete && answer.answer !== ANSWER_SENT)
+          fail($sformatf("%s: code write answered %03b", what, answer.answer));
         wait_ring_live();
         wait_ring_cycles(4);
         read_status(status);
-        read_expect(REG_CODE_WORDS, 16'h0000, "CODE_WORDS after a ring reset");
-        read_expect(REG_CODE_ADDR, 16'h0000, "CODE_ADDR after a ring reset");
+        if (status[STATUS_ACTIVE] !== 1'b0)
+          fail($sformatf("%s: ACTIVE after the ring reset, with no START written (STATUS %04h)", what, status));
+        read_expect(REG_CODE_WORDS, 16'h0000, {what, ": CODE_WORDS after a ring reset"});
+        read_expect(REG_CODE_ADDR, 16'h0000, {what, ": CODE_ADDR after a ring reset"});
+
+        // read some 40 ring cycles after the reset, by when a search that the
+        // write had started would have been torn and recorded
+        wait_ring_cycles(20);
+        read_expect(REG_RESULTS, 16'h0000, {what, ": RES_STATUS after a ring reset"});
+        expect_no_packet(what);
+
+        dropped_before = status[STATUS_CODE_DROPPED];
         if (status[STATUS_CODE_DROPPED]) begin
           caught++;
-          if (state == 2) fail($sformatf("%s: CODE_DROPPED after a later reset found the write done", what));
+          if (state == 2) fail($sformatf("%s: CODE_DROPPED after an earlier reset found the write done", what));
           state = 1;
-          if (!cleared_checked) begin
-            write_expect(REG_CODE_DATA, case_code[0], ANSWER_SENT, "code write after CODE_DROPPED");
-            wait_command_spacing(12);
-            wait_status_bit(STATUS_CODE_DROPPED, 1'b0, 4, "CODE_DROPPED after the next code write");
-            read_expect(REG_CODE_WORDS, 16'h0001, "CODE_WORDS after one code write");
-            cleared_checked = 1'b1;
-          end
-        end else if (state == 1) begin
+        end else if (answer.complete) begin
           state = 2;
+        end else if (state != 0) begin
+          fail($sformatf("%s: no answer and CODE_DROPPED clear, after an earlier reset found the write taken",
+                         what));
+        end else begin
+          none++;
         end
+        if (status[STATUS_CODE_DROPPED] && answer.complete) caught_answered++;
         if (state == 2) after++;
       end
-      note($sformatf("code sweep: %0d code writes caught", caught));
+      note($sformatf("code sweep: %0d not taken, %0d caught (%0d of them answered), then done",
+                     none, caught, caught_answered));
       if (caught == 0) fail("no ring reset caught a code write");
+      if (state != 2) fail("code sweep ended before a ring reset left the write done");
 
       // the search still runs after both sweeps
       configure(ANSWER_SENT, "after the ring reset sweeps");

@@ -103,7 +103,7 @@ mutant-proofs-test:
 	sed -i 's/(state == STATE_ARMED && st_first)/(state == STATE_ARMED)/' $(PROOF_BAD_DIR)/src/acq_lane.sv
 	sed -i 's/parameter int LANE = 11/parameter int LANE = 10/' $(PROOF_BAD_DIR)/src/phase_select_top.sv
 	sed -i 's/refused = active | core_reset | smp_rst_flag/refused = core_reset | smp_rst_flag/' $(PROOF_BAD_DIR)/src/acq_ring_node.sv
-	sed -i 's/^\( *\)COMMAND_RELEASE: begin$$/&\n\1    cmd_kind <= KIND_CODE;/' $(PROOF_BAD_DIR)/src/acq_ring_node.sv
+	sed -i 's/^\( *\)always_ff @(posedge ring_clk) begin$$/&\n\1    if (command_state == COMMAND_RELEASE) begin\n\1        cmd_kind <= KIND_CODE;\n\1    end/' $(PROOF_BAD_DIR)/src/acq_ring_node.sv
 	sed -i 's/start_request <= (kind == KIND_START) \& ~core_active;/start_request <= ~core_active;/' $(PROOF_BAD_DIR)/src/acq_cfg_late.sv
 	sed -i 's/^    end else if (stop) begin$$/    end else if (1'"'"'b0) begin/' $(PROOF_BAD_DIR)/src/acq_lane_stage.sv
 	cd $(PROOF_BAD_DIR) && for task in $(PROOF_TASKS); do \

@@ -231,6 +231,7 @@ module late_sums_top (
   logic [2:0] ring_gap;
   logic [4:0] active_samples;
   logic       request_before;
+  logic       ring_reset_before;
   logic [1:0] kind_before;
 
   logic       ring_reset_seen;
@@ -251,6 +252,7 @@ module late_sums_top (
       end
     end
     request_before <= cmd_req;
+    ring_reset_before <= !ring_rst_n;
     kind_before <= cmd_kind;
   end
 
@@ -315,7 +317,7 @@ module late_sums_top (
         assume (ring_edge);
       end
       if (cmd_kind != kind_before) begin
-        assume ((cmd_req && !request_before) || !ring_rst_n);
+        assume (ring_edge && !request_before && (cmd_req || (!ring_rst_n && !ring_reset_before)));
       end
       if (cmd_req && !request_before && cmd_kind == KIND_START) begin
         assume (active_samples == 5'b00000);

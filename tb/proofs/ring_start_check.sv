@@ -1,7 +1,7 @@
 // The ring node's command outputs, for the proof of survivor 102: a START leaves only after five
 // edges that took core_active low and a finished handshake (RING_START), and cmd_kind and cmd_req
-// change only in the order of the handshake (RING_KIND). The core side is free apart from the
-// assumptions below.
+// change only in the order of the handshake, with cmd_kind held through a ring reset (RING_KIND).
+// The core side is free apart from the assumptions below.
 module ring_start_check (
   input logic       ring_clk,
   input logic       ring_rst_n,
@@ -26,20 +26,15 @@ module ring_start_check (
   logic active_before;
   logic ack_before;
   logic request_before;
+  logic reset_before;
   logic [1:0] kind_before;
 
   always_ff @(posedge ring_clk) begin
     active_before <= core_active;
     ack_before <= cmd_ack;
     request_before <= cmd_req;
-  end
-
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      kind_before <= KIND_START;
-    end else begin
-      kind_before <= cmd_kind;
-    end
+    reset_before <= !ring_rst_n;
+    kind_before <= cmd_kind;
   end
 
   // core_active taken low at the last six edges out of reset, this edge in bit 0
@@ -143,9 +138,11 @@ module ring_start_check (
 `endif
 
 `ifdef RING_KIND
+  // A ring reset that falls after the edge which raised cmd_req hides that rise, and the new kind
+  // is then first seen in the reset
   always_comb begin
-    if (started && ring_rst_n && cmd_kind != kind_before) begin
-      assert (cmd_req && !request_before);
+    if (started && cmd_kind != kind_before) begin
+      assert (!request_before && (ring_rst_n ? cmd_req : !reset_before));
     end
     if (started && ring_rst_n && request_before && !cmd_req) begin
       assert (ack_high_before || flag_seen);
