@@ -82,17 +82,20 @@ power-sources: $(ACQ_BUILD)/6_final.def
 early: $(ACQ_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/acq.toml --early $<
 
-# Every landing: the function checks and the layout run side by side, each in its own order and
-# stopping at its first failure. The layout checks of the sign-off fail on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted
-# net, a router violation or negative slack, unless signoff/pending lists it.
+# Every landing: the sign-off's function checks, the layout run and the project's own short checks
+# run side by side, each in its own order and stopping at its first failure. The layout checks of
+# the sign-off fail on an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro, an unconnected supply, an unrouted net, a router violation or negative slack, unless
+# signoff/pending lists it.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,slack
 
-# The layout tools run on 8 threads, and the function checks get the cores left over
+# The layout tools run on 8 threads and the function checks get the cores left over. The short
+# checks take one core, which the layout part leaves free in its single-threaded steps. The mutation
+# check in the function part is the longest step, so it starts at once.
 CI_FUNCTION_CORES ?= $(shell n=$$(nproc); echo $$(( n > 10 ? n - 8 : 2 )))
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-layout ci-own
 
 # Each step's wall time goes to CI_TIMES, so that a slow landing shows which step bounds it
 CI_TIMES = $(ACQ_BUILD)/reports/ci_times.txt
@@ -101,18 +104,20 @@ ci_step = @start=$$(date +%s); echo "== $(2)"; $(1) || exit 1; \
 
 ci:
 	@mkdir -p $(dir $(CI_TIMES)); rm -f $(CI_TIMES)
-	@start=$$(date +%s); $(MAKE) -j2 --output-sync=target ci-function ci-layout; status=$$?; \
+	@start=$$(date +%s); $(MAKE) -j3 --output-sync=target ci-function ci-layout ci-own; status=$$?; \
 	  echo "all: $$(( $$(date +%s) - start )) s" >> $(CI_TIMES); cat $(CI_TIMES); exit $$status
 
 ci-function:
-	$(call ci_step,$(MAKE) -j1 audit-test,audit-test,function)
-	$(call ci_step,python3 model/test_model.py,model,function)
-	$(call ci_step,$(MAKE) -j1 xcheck,xcheck,function)
-	$(call ci_step,$(MAKE) -j1 xcheck-test,xcheck-test,function)
-	$(call ci_step,$(MAKE) -j1 mutant-proofs,mutant-proofs,function)
-	$(call ci_step,$(MAKE) -j1 mutant-proofs-test,mutant-proofs-test,function)
 	$(call ci_step,$(SIGNOFF) run signoff/acq.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) \
 	  --out build/signoff/ci_function,signoff $(CI_FUNCTION_CHECKS),function)
+
+ci-own:
+	$(call ci_step,$(MAKE) -j1 audit-test,audit-test,own)
+	$(call ci_step,python3 model/test_model.py,model,own)
+	$(call ci_step,$(MAKE) -j1 xcheck,xcheck,own)
+	$(call ci_step,$(MAKE) -j1 xcheck-test,xcheck-test,own)
+	$(call ci_step,$(MAKE) -j1 mutant-proofs,mutant-proofs,own)
+	$(call ci_step,$(MAKE) -j1 mutant-proofs-test,mutant-proofs-test,own)
 
 ci-layout:
 	$(call ci_step,$(MAKE) -j1 synth,synth,layout)
