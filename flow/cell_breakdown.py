@@ -11,7 +11,7 @@ INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|[A-Za-z_][\w$]*
 # Names as the layout steps give them, first match wins
 STEPS = [
     ("reset trees", re.compile(r"^reset_u_")),
-    ("memory clock taps and buffers", re.compile(r"^clock_(tap|buffer)_")),
+    ("memory clock taps, relays and buffers", re.compile(r"^clock_(tap|relay|buffer)_")),
     ("clock trees", re.compile(r"^(clkbuf|clkload|clone|delaybuf)")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("hold cells", re.compile(r"^hold\d+")),
@@ -48,12 +48,12 @@ def main():
         sys.exit(f"cell_breakdown: no instance read from {args.netlist}")
 
     total = sum(count for step, count in counts.items() if step != "memories")
-    print(f"{'step':<32} {'cells':>8}")
+    print(f"{'step':<40} {'cells':>8}")
     for step, count in counts.most_common():
         if step != "memories":
-            print(f"{step:<32} {count:8d}")
-    print(f"{'standard cells':<32} {total:8d}")
-    print(f"{'memories':<32} {counts['memories']:8d}")
+            print(f"{step:<40} {count:8d}")
+    print(f"{'standard cells':<40} {total:8d}")
+    print(f"{'memories':<40} {counts['memories']:8d}")
 
 
 if __name__ == "__main__":
