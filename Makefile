@@ -17,7 +17,7 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
 .PHONY: floorplan place cts global-route route eco final gds handoff power-sources check-floorplan picture early ci signoff \
-  pin-table
+  pin-table clock-arrivals
 
 floorplan: $(ACQ_BUILD)/2_floorplan.odb
 
@@ -73,6 +73,13 @@ views: $(HANDOFF_DIR)/acq.lef $(HANDOFF_DIR)/acq_slow.lib $(HANDOFF_DIR)/acq_fas
 pin-table: $(ACQ_BUILD)/6_final.def
 	python3 flow/pin_table.py $< --update doc/integration.rst \
 	  --source "the final layout of commit $$(git rev-parse --short HEAD) ($<)"
+
+# Clock arrivals at the registers and memories for the integration notes, on the hand-off SPEF
+clock-arrivals: $(ACQ_BUILD)/6_final.def $(HANDOFF_DIR)/acq.lef
+	DEF=$< SDC=constraints/acq_func.sdc SPEF_SLOW=$(HANDOFF_DIR)/acq_slow.spef SPEF_FAST=$(HANDOFF_DIR)/acq_fast.spef \
+	  OUTPUT=$(ACQ_BUILD)/reports/clock_arrivals.txt \
+	  $(OPENROAD) -exit -no_init -no_splash -threads 2 flow/clock_arrivals.tcl > $(ACQ_BUILD)/reports/clock_arrivals.log 2>&1
+	cat $(ACQ_BUILD)/reports/clock_arrivals.txt
 
 # Sign-off feed points where the chip's TopMetal2 straps cross the block's TopMetal1 pins
 power-sources: $(ACQ_BUILD)/6_final.def

@@ -11,8 +11,12 @@ the north edge. The east edge has no pins.
 
 RTL freeze has been declared, and the outline is frozen (*Badgerhole-ACQ
 specification*, Floorplan). The figures below come from the final layout of
-the frozen design at twelve lanes, built from commit ``e9fe512``, and the
-views that the chip reads were generated from that layout.
+the frozen design at twelve lanes, built from commit ``41621f1``, and from the
+reports of sign-off run 21 on it. The views that the chip reads were
+generated from that layout. It replaces the layout of release 1.0 (commit
+``e9fe512``). The ring node now holds its command kind through a ring reset,
+and the clock tree stage picks the memory clock taps by timing each level, so
+the whole layout was built again.
 
 Outline
 -------
@@ -64,27 +68,27 @@ columns 1 and 2 (x = 2,030.56 to 2,224.32 um).
      - ``smp_clk``, ``smp_rst_n``, ``smp_valid``, ``smp_i[3:0]``,
        ``smp_q[3:0]``
      - west
-     - y = 379.26 to 424.62
+     - y = 375.06 to 424.62
      - ``smp_clk``
    * - Peak report
      - ``pk_valid``, ``pk_data[31:0]``, ``pk_ready``
      - north
-     - x = 4,014.24 to 4,059.36
+     - x = 4,043.04 to 4,121.76
      - ``clk``
    * - Ring out
      - ``ring_out[8:0]``
      - north
-     - x = 4,036.32 to 4,109.28
+     - x = 4,152.48 to 4,263.84
      - ``ring_clk``
    * - Ring in
      - ``ring_clk``, ``ring_rst_n``, ``ring_in[8:0]``
      - south
-     - x = 4,007.52 to 4,091.04
+     - x = 4,007.52 to 4,257.12
      - ``ring_clk``
    * - Test
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
-     - x = 4,012.32 to 4,816.80
+     - x = 4,008.48 to 4,816.80
      - each chain's clock
    * - Core clock
      - ``clk``, ``rst_n``
@@ -94,6 +98,15 @@ columns 1 and 2 (x = 2,030.56 to 2,224.32 um).
 
 The position of each pin is in `Pin positions`_ at the end of this
 document.
+
+The pins keep the edges, layers and regions of release 1.0, but 75 of the 85
+signal pins moved within their regions. The pin placer chooses each pin's
+slot in the floorplan stage from the synthesized netlist, which changed with
+the ring node. The chip must therefore take the new LEF view and pin table,
+and must not keep the pin positions of release 1.0. The regions are y =
+374.96 to 424.96 um on the west edge, x = 4,007.04 to 4,817.76 um at the east
+end of the north and south edges, and x = 2,112.44 to 2,142.44 um for ``clk``
+and ``rst_n``. A later rebuild can move the pins again within them.
 
 Supply
 ------
@@ -164,19 +177,24 @@ corner (1.08 V, 125 C) and the minimum at the fast corner (1.32 V, -40 C).
 ============  ======  =========  ========  =========  ========
 Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)
 ============  ======  =========  ========  =========  ========
-``clk``       slow    22,743     1.858     1.960      2.065
-``clk``       fast    22,743     0.821     0.871      0.912
-``smp_clk``   slow    795        0.870     0.887      0.908
-``smp_clk``   fast    795        0.382     0.391      0.398
-``ring_clk``  slow    1,080      0.957     0.974      0.991
-``ring_clk``  fast    1,080      0.433     0.444      0.458
+``clk``       slow    22,743     1.622     1.771      1.883
+``clk``       fast    22,743     0.758     0.825      0.876
+``smp_clk``   slow    795        0.942     0.967      0.981
+``smp_clk``   fast    795        0.402     0.428      0.437
+``ring_clk``  slow    1,080      0.962     0.979      0.998
+``ring_clk``  fast    1,080      0.427     0.437      0.449
 ============  ======  =========  ========  =========  ========
 
+The means are those of the hand-off's port reports in run 21, which ``make
+check-views`` reads. The minimum and maximum, and the arrivals below, were
+come from ``make clock-arrivals`` (``flow/clock_arrivals.tcl``), which reads
+the same layout, SPEF and constraints in the timer.
+
 Counted from the input of the closure's ``sg13g2_buf_8`` driver instead,
-each mean is 0.04 to 0.11 ns larger at the slow corner. The 13 SRAM clock
+each mean is 0.05 to 0.11 ns larger at the slow corner. The 13 SRAM clock
 pins are taken off the tree and arrive early on purpose (*Badgerhole-ACQ
-specification*, Memories), at 0.765 to 1.036 ns at the slow corner and 0.350
-to 0.471 ns at the fast corner. These arrivals are estimates, because they
+specification*, Memories), at 0.522 to 0.705 ns at the slow corner and 0.254
+to 0.331 ns at the fast corner. These arrivals are estimates, because they
 rest on the SRAMs' Liberty models.
 
 The Liberty views carry the whole tree as ``min_clock_tree_path`` and
@@ -211,37 +229,37 @@ that mean. The sign-off's SDC procedure ``at_mean_arrival`` chooses it, and
      - ``clk``
      - 3.5 ns input
      - 3.5 ns input
-     - 1.245 ns
+     - 1.757 ns
    * - ``pk_valid``, ``pk_data[31:0]``
      - ``clk``
      - 3.5 ns output
      - 3.5 ns output
-     - 1.373 ns
+     - 1.679 ns
    * - ``ring_in[8:0]``
      - ``ring_clk``
      - 16 ns input
      - 16 ns input
-     - 21.353 ns
+     - 21.536 ns
    * - ``ring_out[8:0]``
      - ``ring_clk``
      - 16 ns output
      - 16 ns output
-     - 20.260 ns
+     - 20.396 ns
    * - ``smp_valid``, ``smp_i[3:0]``, ``smp_q[3:0]``
      - ``smp_clk``
      - 27 ns input
      - 27 ns input
-     - 25.492 ns
+     - 25.097 ns
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - the chain's clock
      - 40% of the period, ``scan_out`` a false path
      - 16 ns input and output
-     - 1.733 ns (functional)
+     - 1.831 ns (functional)
 
 The margin is what the block leaves of the period when the chip takes exactly
-its budget, read from the slow Liberty view by ``make check-views``. A chip
-path may overrun its budget by that much. For the scan ports it is given at
-the functional budget on ``clk``, which is the tighter one.
+its budget, read from the slow Liberty view by ``make check-views`` in run 21.
+A chip path may overrun its budget by that much. For the scan ports it is
+given at the functional budget on ``clk``, which is the tighter one.
 
 For the chip this means that the registers that face these ports should see
 the clock edge when the block's registers see it. The chip's tree should
@@ -258,11 +276,11 @@ must cover the hold of its capturing register. A later chip clock makes that
 hold harder by the difference.
 
 As an example, take the peak link at the slow corner. The chip's tree reaches
-``clk`` 1.960 ns before the registers on the tracking channels' side.
+``clk`` 1.771 ns before the registers on the tracking channels' side.
 ``pk_data`` then leaves the pin at most 7.692 - 3.5 = 4.192 ns after their
 edge, and the chip has 3.5 ns to bring it to its register, including that
 register's setup. The block's side already allows for the setup uncertainty.
-At the fast corner the block's mean is 0.871 ns, and the chip's tree should
+At the fast corner the block's mean is 0.825 ns, and the chip's tree should
 follow it there as well, or the chip's timing must show that the offset is
 covered.
 
@@ -367,8 +385,9 @@ Power
 -----
 
 Power on the sustained workload of the testbench, over its search, is
-@POWER@ on the final layout. The figure is an estimate, because the SRAMs'
-share comes from their Liberty models.
+185.6 mW at the typical corner (1.20 V, 25 C) on the final layout, as the
+sign-off's power check gave it in run 21. The figure is an estimate, because
+the SRAMs' share comes from their Liberty models.
 
 Hand-off
 --------
@@ -427,9 +446,9 @@ with the slow corner's parasitics.
 The LEF pins carry ``ANTENNAGATEAREA`` on the inputs and ``ANTENNADIFFAREA``
 on the outputs, taken from the layout by ``flow/lef_antenna.py``. Each is
 the gate or diffusion area of the cells that the port's net reaches, given on
-the highest layer of that net. ``scan_en`` also carries a diffusion area,
-because its net has an antenna diode. The chip's antenna check must count
-these areas with the chip's wiring to the pins.
+the highest layer of that net. No input carries a diffusion area, because the
+layout has no antenna diode. The chip's antenna check must count these areas
+with the chip's wiring to the pins.
 
 The block's routed netlist and GDS cell references contain only cells on the
 approved cell list. The chip's cells must follow the same list if a

@@ -29,6 +29,8 @@ clocks before the clock tree. Area counts standard cells only.
 18  memory tap, extraction      12     routed, GDS   +0.571    0         +0.085    581       0      2.475 mm2
 19  whole sign-off, new limits  12     sign-off      +0.649    0         +0.086    581       0      2.475 mm2
 20  release bars                12     sign-off      +0.649    0         +0.086    581       0      2.475 mm2
+21  ring node fix, taps timed   12     sign-off      +0.116    0         +0.074    101       0      2.478 mm2
+22  release bars, 1.0.1         12     sign-off      +0.116    0         +0.074    101       0      2.478 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 From run 8 on, clocks are propagated through the built tree, hold is the
@@ -49,7 +51,9 @@ the flow extracts as the sign-off does (via resistance from the LEF,
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one). Run
 17 also had a ``--only timing`` run of the sign-off (+0.544 ns setup,
 +0.077 ns hold). Runs 19 and 20 sign off run 18's layout and carry its
-overflow and cell area.
+overflow and cell area. Run 21 is the whole ``make signoff`` of the layout
+with the ring node fix and the timed memory taps, with the overflow and
+cell area of that layout's flow, and run 22 signs off the same layout.
 
 Synthesis slack (runs 1 and 2) is the synthesis tool's own report with
 ideal clocks and wires by fan-out, before any repair and with a 10% late
@@ -77,5 +81,9 @@ Records:
 - ``signoff_closure.rst``: run 19 and later, the whole sign-off with the
   closure limits, the worst paths by class, the reset trees on the sign-off's
   parasitics, the kit's extra DRC rules and the release.
-- ``signoff.csv``: the main figures of run 19, written by the sign-off
+- ``release_1_0_1.rst``: runs 21 and 22, the ring node fix, the timed memory
+  clock taps, the kit's extra DRC rules run to the end, and the CI time.
+- ``power_breakdown.rst``: release 1.0's power by unit, lane register group,
+  bank and class.
+- ``signoff.csv``: the main figures of run 21, written by the sign-off
   command (``--record``), which later runs are held to.

@@ -284,8 +284,9 @@ before, which a running search ignores, so the search went on and reported.
 It now reaches the sequencer and ends the search during the reset, with no
 report, ``ACTIVE`` 0 and ``OUTCOME`` at ``NONE``. We saw both in a sweep of
 ABORT against a ring reset on a copy of the bench, which stayed in the build
-folder. The interface specification does not give this outcome, and no run
-checks it.
+folder. The interface specification now states both outcomes of a caught
+ABORT (Resets), and that a caught command never starts a search. No run
+checks the ABORT case.
 
 The code sweep now checks at every step that no search starts (``ACTIVE``
 0 after the reset, ``RES_STATUS`` 0 some 40 ring cycles later, no report),
@@ -328,9 +329,21 @@ Task ``kind``                                fails     passes
 ===========================================  ========  ========
 
 The new checks add 21 us of simulated time to ``ring_reset``, about 1%.
-Not checked: we did not run the sign-off's bench, mutation or coverage
-check after the fix, so the figures in the tables above this section still
-stand for the released node. The bench cannot see whether a caught word
+Run 21, the whole sign-off of the fixed design (``runs/release_1_0_1.rst``),
+drew the same 50 mutants and found the same four survivors, 4, 17, 102 and
+111, all proved by ``make mutant-proofs``::
+
+    PASS  bench        17 of 17 items passed, 57 s
+            note: the runs took 62 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 1618 s
+       all      93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+       control  90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+    PASS  coverage     3 of 3 items passed, 457 s
+       lines    98.729 %, 1165 of 1180
+       branches 98.87 %, 525 of 531
+
+The lines under ``mutants`` and ``coverage`` are their items in the run's
+report, shortened. Not checked: the bench cannot see whether a caught word
 reached the code RAM, because the reset also clears ``CODE_WORDS`` and
 every search needs the code loaded again. A fourth step between the two
 proof halves is now read off the RTL and not proved: ``cmd_kind`` has no
