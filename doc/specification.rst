@@ -91,6 +91,10 @@ Units
    * - ``acq_pipe``
      - One register stage of a broadcast bus
      - ``clk``
+   * - ``acq_gated_pipe``
+     - One register stage of a bus's data, behind a clock gate that its
+       valid bit or tag opens
+     - ``clk``
 
 Data flow
 ---------
@@ -499,6 +503,345 @@ changes only when the node sends a new command.
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of
 at most one core period, with ``set_false_path -hold``. There are no clock
 groups and no blanket exceptions.
+
+Clock gating
+------------
+
+The block's power limit is 140 mW on the sustained workload of the
+testbench, read by the sign-off's power check over the search window
+(``search_start_ns`` to ``search_end_ns``). Release 1.0.1 drew 185.6 mW
+there. More than half of that was clock: the flip-flops' clock pins and the
+clock trees, mostly for registers that hold their value or carry nothing
+used (*Badgerhole-ACQ runs*, power breakdown). Release 1.1 gates those
+registers. Every gate is an ``acq_clock_gate``, and a gated register has no
+load enable of its own: its ``always_ff`` takes its next value on every edge
+of its gated clock. A gate that opens on exactly the cycles in which the
+old enable was high gives the same register contents, so the enables below
+are the old load conditions, computed from registers in the cycle before the
+load. Where a group's data is only read in some cycles, the gate opens only
+for those loads, and the register's contents between them are not used by
+anything.
+
+Gates in test and reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate's test enable is ``scan_en``, so in ``shift`` every gate is open
+and every gated register shifts on its chain like the others. In capture
+(``scan_en`` low) a gate follows its functional enable, whose registers are
+on the chains too, so capture exercises the enables.
+
+Every gate is in the core domain, and no gate or latch has a reset of its
+own. While ``rst_n`` (or a test-mode reset) holds the core, the registers are
+held by their asynchronous clears whatever their gates do, and every enable
+is low because the registers it comes from are clear. The first edge after
+the core reset ends therefore loads no gated register, as before, where every
+load condition was also low. A sample or ring reset alone reaches the core
+only through the reset flags and the handshakes, which the sequencer and the
+loader see on the free clock, so no gate depends on another domain's reset.
+
+Gates in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's clock pin is a sink of the ``clk`` tree like a register's, and the
+tree builder grows a subtree on each gated net and balances it with the free
+branches. The placement puts each gate at the centre of the registers it
+drives, and the tree builder's leaf clusters under it hold at most eight of
+them. The gate's clock pin then arrives earlier than the registers by the
+gate's own delay and its subtree, about 0.5 to 0.7 ns at the slow corner. An
+enable is launched by a register on the free clock and must reach the gate
+before that earlier edge, so every enable is at most a few gates from its
+registers (``take``, ``switch_word`` and ``sample_accept`` in the lane and
+``pk_ready`` in the report are the longest). The memory clock lead is
+measured against each bank's read register ``word_read``, which now sits
+behind its E2 gate, and the tap is chosen from the level above that gate as
+before.
+
+Lane
+~~~~
+
+In the tables below, ``stage_valid[k]`` is high in the k-th cycle after the
+I half of a hypothesis entered the adder tree (``tree_enter``, the even
+cycles of the sweep). A load in cycle t takes effect at the edge that ends
+cycle t. The saving is an estimate from the breakdown of release 1.0's
+layout, taken as the group's clock pins at the sign-off's weight (1.79 times
+the place-and-route timer's) plus 70% of its share of the clock tree, times
+the share of cycles in which its gate stays shut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 34 9 9
+
+   * - Group
+     - Registers
+     - Gate enable, high in the cycle of the load
+     - Gate open
+     - Saving (mW)
+   * - Adder tree, first level
+     - ``group_sum``
+     - ``tree_enter`` or ``stage_valid[1]`` (I, then Q)
+     - 69%
+     - 3.5 with the next two rows' adder stages
+   * - Adder tree, second level
+     - ``part_sum``
+     - ``stage_valid[1]`` or ``stage_valid[2]``
+     - 69%
+     -
+   * - Adder tree, sum of negatives
+     - ``negative_sum``
+     - ``stage_valid[2]`` or ``stage_valid[3]``
+     - 69%
+     -
+   * - Correlation
+     - ``corr``, ``corr_negated``
+     - ``stage_valid[3]`` or ``stage_valid[4]``
+     - 69%
+     - 2.0 with the next row
+   * - Held correlation (I)
+     - ``corr_held``, ``corr_negated_held``
+     - ``stage_valid[4]``
+     - 34%
+     -
+   * - Bank read register, E2
+     - ``word_read``
+     - ``stage_valid[4]``, the cycle after E1
+     - 34%
+     - 3.6
+   * - Coherent sums, E3
+     - ``e3_i``, ``e3_q``, ``e3_abs_i``, ``e3_abs_q``, ``e3_n``
+     - ``stage_valid[5]``
+     - 34%
+     - 5.6
+   * - Magnitude, E4
+     - ``e4_i``, ``e4_q``, ``e4_magnitude``, ``e4_n``
+     - ``stage_valid[6]``
+     - 34%
+     - 4.5
+   * - Bank write data, E5
+     - ``bank_din``
+     - ``stage_valid[7]`` (``write_slot``)
+     - 34%
+     - 3.3
+   * - Bank address
+     - ``bank_addr``
+     - ``read_slot`` or ``write_slot``
+     - 69%
+     - 0.7 with the next two rows
+   * - Read counter
+     - ``read_hyp``
+     - ``go`` or ``read_slot``
+     - 34%
+     -
+   * - Write counter
+     - ``write_hyp``
+     - ``go`` or ``write_slot``
+     - 34%
+     -
+   * - Carrier NCO, lower half
+     - ``carrier_low``, ``carrier_carry``
+     - ``go`` or ``sample_accept``
+     - 3%
+     - 2.6 with the next row
+   * - Carrier NCO, upper half
+     - ``carrier_high``
+     - ``go`` or ``s1_valid``
+     - 3%
+     -
+   * - Sample intake
+     - ``sample_count``, ``block_first``, ``block_dump``, ``block_final``,
+       ``s1_i``, ``s1_q``
+     - ``sample_accept``
+     - 3%
+     - 2.8 with the next row
+   * - Block sums
+     - ``block_sum_i``, ``block_sum_q``
+     - ``sample_accept`` in ``STATE_ARMED``, or ``s2_valid``
+     - 3%
+     -
+   * - Current code word
+     - ``word_now``
+     - ``switch_word`` with ``next_valid`` or ``take``, or ``take`` with
+       ``now_valid`` low, and neither ``go`` nor ``restart``
+     - 1%
+     - 2.5 with the next row
+   * - Next code word
+     - ``word_next``
+     - ``take`` with ``now_valid`` high and no ``switch_word``, ``go`` or
+       ``restart``
+     - 1%
+     -
+   * - Chip pointer
+     - ``chip``, ``sub``
+     - ``restart`` or ``step``
+     - 37%
+     - 1.8 with the next three rows
+   * - Fill counter
+     - ``fill_count``
+     - ``restart`` or ``fill_step``
+     - under 1%
+     -
+   * - Fetch address
+     - ``fetch_addr``
+     - ``restart`` or ``issue``
+     - 1%
+     -
+   * - Request
+     - ``rq_addr``, ``rq_tag``
+     - ``issue``
+     - 1%
+     -
+   * - Block phase
+     - ``block_phase``
+     - ``go``, a reduction step (``STATE_REDUCE`` with ``compared`` and
+       ``phase_excess`` not negative), or ``sweep_done``
+     - under 1%
+     - 2.4 with the next row
+   * - Phase excess
+     - ``phase_excess``
+     - ``STATE_REDUCE``
+     - under 1%
+     -
+
+The existing gates of the wiped samples, the code window and the two
+configuration registers stay as they were. The registers in the free clock
+are the lane's control (``state``, ``sweep_count``, ``stage_valid``,
+``compared``, ``ready``, ``sat``, ``nc_valid``), the sample pipeline flags
+(``s1_valid``, ``s1_last``, ``s2_valid``), the bank's enables, which must
+fall again after each access, the two prefetch flags and ``ack_tag`` and
+``stale``, which load under several conditions with a hold in between, and
+the mode bits, about 55 registers a lane.
+
+Between loads E2 to E5 and the adder tree now keep old values where they used
+to take new ones. Nothing reads them then: E3 reads ``word_read`` and the held
+correlation only in the cycle after their loads, the bank takes ``bank_din``
+only in a write slot, and the sorter takes ``nc_value`` (``bank_din``) only
+with ``nc_valid``.
+
+Sorter and report
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 34 9 9
+
+   * - Group
+     - Registers
+     - Gate enable, high in the cycle of the load
+     - Gate open
+     - Saving (mW)
+   * - Lane list, one gate a lane
+     - ``list_value``, ``list_hyp``, ``list_valid`` of that lane
+     - ``clear``, ``draining``, or the lane's ``nc_valid``
+     - 5%
+     - 22.5 for the sorter and report
+   * - Peak list
+     - ``top_value``, ``top_lane``, ``top_hyp``, ``top_valid``
+     - ``clear`` or ``chain_valid``
+     - under 1%
+     -
+   * - Noise sum
+     - ``triple_sum``, ``round_sum``, ``noise_carry``, ``noise``
+     - ``clear``, any ``nc_valid``, or any ``nc_valid`` in the three cycles
+       before (``noise_busy``)
+     - 9%
+     -
+   * - Report output
+     - ``staged``, ``staged_valid``, ``pk_data``, ``pk_valid``
+     - ``advance`` while a packet is staged or on the link (``staged_valid``,
+       ``pk_valid`` or a word left to stage)
+     - under 1%
+     -
+   * - Report word select
+     - ``select``
+     - a packet start, or ``advance`` while a word is left to stage
+     - under 1%
+     -
+
+Inside a lane list each entry still chooses between holding, taking the
+arriving sum and taking the entry above it. That choice rests on a 24-bit
+compare of the arriving sum with every entry, which settles late in the
+cycle, and the lane's gate already shuts the list outside the final block
+and the merge, so entry gates would save little and put the compare on a
+gate's early clock. The peak list keeps its entry choice for the same
+reason.
+
+The noise sum loads zero into its stages once the sums stop, and is still
+only after three more cycles (the triple sums, the round sum and the carry
+into the upper half). ``noise_busy`` is three registers on the free clock
+that hold whether any ``nc_valid`` was high in each of the last three
+cycles, so the gate shuts only when every noise register would load the
+value it holds.
+
+The report's word counter was a binary index decoded into the 20-way word
+mux, and that decode set the release's setup margin (+0.116 ns at the slow
+corner, from ``index[0]`` through six levels to ``staged[13]``). The counter
+is now one-hot (``select``, one bit a word, all low when no word is left to
+stage), so each bit of the staged word is an AND-OR of the fields that can
+reach it, two or three levels deep. The packet and its timing at the port
+are unchanged.
+
+Top level
+~~~~~~~~~
+
+The broadcast stages of each bus with a valid bit keep the valid bit on the
+free clock, and put the rest behind a gate (``acq_gated_pipe``) that opens
+when the valid bit enters the stage. A lane reads the sample stream's data
+only with ``st_valid``, the code words only with ``cd_valid``, and the
+configuration only with ``cfg_valid``, and the sorter reads a final sum only
+with its ``nc_valid``. A code request stage loads only when the tag entering
+it differs from the tag it holds, because a lane changes its request address
+and tag together and at least two cycles apart, so a stage that skips the
+load holds what it would have loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 34 9 9
+
+   * - Group
+     - Registers
+     - Gate enable, high in the cycle of the load
+     - Gate open
+     - Saving (mW)
+   * - Sample stream stages
+     - I, Q, first sample and block flags
+     - ``st_valid`` entering the stage
+     - 3%
+     - 10.4 for the top level
+   * - Code word stages
+     - lane, tag and word
+     - ``cd_valid`` entering the stage
+     - 2%
+     -
+   * - Configuration stages
+     - lane, field and data
+     - ``cfg_valid`` entering the stage
+     - 0%
+     -
+   * - Final sum stages
+     - sum and hypothesis
+     - ``nc_valid`` entering the stage
+     - 5%
+     -
+   * - Code request stages
+     - address and tag
+     - tag entering the stage unlike the tag held
+     - 1%
+     -
+
+The control bus, the ready chain, the saturation flags and the valid bits
+stay on the free clock.
+
+No gate is added for a whole lane or the whole sorter. In the search window
+every lane sweeps or streams, and once its groups are gated a lane clocks
+only its control on the free clock. The sorter's gates already stay shut
+outside the final block and the merge. Operand isolation of the adder tree
+is left out too. The breakdown puts the combinational power of the whole
+block at 13.4 mW, and the tree's inputs, the wiped samples and the code
+window, change only while a block streams in or the window fills, so the
+tree's logic is already quiet for most of the time outside the sweep.
+
+Altogether the plan expects a saving of about 68 mW less about 1.5 mW for
+the gates themselves (about 230 new gates, each clocked on every cycle), so
+about 120 mW on the sustained workload.
 
 Memories
 --------

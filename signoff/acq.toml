@@ -42,6 +42,11 @@ to_ns = "search_end_ns"
 figure = "ir_drop_pct"
 max = 2.0
 
+# Power limit of the specification on the sustained workload, over the window above
+[[goal]]
+figure = "power_mw"
+max = 140.0
+
 # In functional mode the scan ports keep the shift budget's share of their chain's clock period
 # (16 of 40 ns), so that every port is timed. The scan outputs are false paths in this mode.
 [[timing.port]]
