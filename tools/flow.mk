@@ -30,8 +30,8 @@ FORCE:
 define content_stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$$$$$
+	@if cmp -s $$@.$$$$$$$$ $$@; then rm -f $$@.$$$$$$$$; else mv -f $$@.$$$$$$$$ $$@; fi
 endef
 
 PNR_COMMON = kit/dont_use.txt flow/views.tcl flow/setup.tcl $(ACQ_SDC) $(wildcard $(dir $(ACQ_SDC))*.sdc)
