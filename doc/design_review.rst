@@ -14,7 +14,13 @@ first full layout (the tree builder now balances the whole core clock tree
 from the pin), and that change was reviewed the same way, which gave K1 to
 K3. At closure the reset distribution became a planned tree and the memory
 clock lead grew from 0.6 to 1.1 ns, and that change was reviewed the same
-way, which gave P1 to P5. Every finding was fixed
+way, which gave P1 to P5. For release 1.1 the clock gating plan
+(*Badgerhole-ACQ specification*, Clock gating) was reviewed the same way,
+by a reviewer who had only the requirements and the specification, which
+gave G1 to G5. That reviewer also worked the gating through every group's
+enable against the data flow, the five-cycle accumulation loop, the early
+gate clock against the enables at the slow corner, each domain's reset
+alone, and scan shift and capture, and found those cases held. Every finding was fixed
 in the plan or settled in the interface specification (*Badgerhole-ACQ
 interface*), and each is covered by the test or run in its last column. Tests
 are named by their testbench plusarg.
@@ -288,3 +294,50 @@ are named by their testbench plusarg.
        so the tree has exactly 2,843 leaves (3,251 buffers before
        repeaters), as the placement log shows.
      - Placement stage log
+   * - G1
+     - The plan measured a bank's clock lead against its read register
+       ``word_read`` only. With ``bank_din``, ``bank_addr`` and the bank
+       enables now behind other gates, the E5 branch can arrive 0.05 ns
+       earlier than the E2 branch at the fast corner, so a lead of 0.31 ns
+       at ``word_read`` leaves -0.02 ns of hold at all 64 DIN pins while
+       the lead check passes.
+     - medium
+     - The lead is taken against the earliest of the read register and the
+       registers that drive the bank's inputs, at both corners, and the
+       tap's level is chosen from that register. The specification now says
+       so.
+     - Memory lead report of the clock tree stage, the sign-off's hold at
+       the bank pins, and the hold-cell share among the project's checks
+   * - G2
+     - "The level above that gate" read as the E2 gate's own driver gives a
+       lead of only 0.5 to 0.7 ns at the slow corner, below the 0.9 ns that
+       the clock tree stage accepts.
+     - low
+     - The tap's level is found by walking up from the earliest register
+       through any gate to the level about 1.35 ns ahead of it, and never
+       below a gate.
+     - Memory lead report of the clock tree stage
+   * - G3
+     - The plan counted about 230 new gates. Its own tables give 24 a lane,
+       16 in the sorter and report and 84 in the broadcast stages, about
+       390 in all, which costs about 2.5 mW at the breakdown's rate for a
+       gate, not 1.5 mW.
+     - low
+     - The count and the gates' own power are restated. The estimate
+       becomes about 120 mW, still under the 140 mW limit.
+     - Clock gate count of the synthesis, and the sign-off's power on the
+       routed layout
+   * - G4
+     - Both bands carry every code word, up to 10 words a lane a block
+       period, so the code word stages are open in about 9% of cycles (16%
+       with BeiDou), not 2%.
+     - low
+     - The rate is restated. It moves the saving by under 0.1 mW.
+     - Enable rates of the power breakdown
+   * - G5
+     - Outside the gating: the merge shifts 12 x 8 = 96 entries out one a
+       cycle, so it cannot take the 80 cycles of the report budget.
+     - low
+     - The budget's row is 100 cycles for the merge and header, and the
+       margin 119 cycles. The measured latency (1,226 cycles) is unchanged.
+     - ``FIGURE report_latency_cycles`` of the sustained workload

@@ -308,15 +308,16 @@ Stream offset to the easternmost column                                4
 Easternmost lane's first sample to ready again after the final block   1,120
 Ready chain to the sequencer                                           5
 Sequencer wait before the merge                                        32
-Merge and header                                                       80
-Total                                                                  1,259
-Margin against the block period                                        139
+Merge and header                                                       100
+Total                                                                  1,279
+Margin against the block period                                        119
 =====================================================================  ===========
 
 The row of 1,120 cycles is a rule for the final block, made of the
 1,100-cycle sweep rule and 20 cycles for the loop tail. The lane's
 1,300-cycle ready rule serves throughput and would not fit here. The sorter
-shifts its lists out as one chain, so the merge takes about 80 cycles. The
+shifts its lists out as one chain of 96 entries, one a cycle, so the merge
+and header take about 100 cycles. The
 sustained workload of the testbench measures the latency at the ports
 (``FIGURE report_latency_cycles``), with ``pk_ready`` held high, and gave
 1,226 cycles (run 6), below the budget because the lanes finish their final
@@ -551,10 +552,13 @@ gate's own delay and its subtree, about 0.5 to 0.7 ns at the slow corner. An
 enable is launched by a register on the free clock and must reach the gate
 before that earlier edge, so every enable is at most a few gates from its
 registers (``take``, ``switch_word`` and ``sample_accept`` in the lane and
-``pk_ready`` in the report are the longest). The memory clock lead is
-measured against each bank's read register ``word_read``, which now sits
-behind its E2 gate, and the tap is chosen from the level above that gate as
-before.
+``pk_ready`` in the report are the longest). A bank's clock lead is taken,
+as before, against the earliest of its read register ``word_read`` and the
+registers that drive its inputs (``bank_addr``, ``bank_din`` and the
+enables), which now sit behind three different gates or on the free clock.
+The tap's level is found by walking up the tree from that register, through
+any gate, to the level about 1.35 ns ahead of it, and never lies below a
+gate, which would gate the bank's clock too.
 
 Lane
 ~~~~
@@ -809,7 +813,7 @@ load holds what it would have loaded.
    * - Code word stages
      - lane, tag and word
      - ``cd_valid`` entering the stage
-     - 2%
+     - 9%
      -
    * - Configuration stages
      - lane, field and data
@@ -839,9 +843,10 @@ block at 13.4 mW, and the tree's inputs, the wiped samples and the code
 window, change only while a block streams in or the window fills, so the
 tree's logic is already quiet for most of the time outside the sweep.
 
-Altogether the plan expects a saving of about 68 mW less about 1.5 mW for
-the gates themselves (about 230 new gates, each clocked on every cycle), so
-about 120 mW on the sustained workload.
+Altogether the plan expects a saving of about 68 mW less about 2.5 mW for
+the gates themselves (about 390 new gates, each clocked on every cycle: 24 a
+lane, 16 in the sorter and report and 84 in the broadcast stages), so about
+120 mW on the sustained workload.
 
 Memories
 --------
