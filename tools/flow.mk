@@ -36,7 +36,7 @@ endef
 
 PNR_COMMON = kit/dont_use.txt flow/views.tcl flow/setup.tcl $(ACQ_SDC) $(wildcard $(dir $(ACQ_SDC))*.sdc)
 
-$(eval $(call content_stamp,floorplan,$(ACQ_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/scan_replace.tcl flow/pdn.tcl))
+$(eval $(call content_stamp,floorplan,$(ACQ_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/pins_release_1_0_1.txt flow/scan_replace.tcl flow/pdn.tcl))
 $(eval $(call content_stamp,place,$(ACQ_BUILD)/2_floorplan.odb $(PNR_COMMON) $(ACQ_RTL_LIST) flow/place.tcl flow/scan_stitch.tcl flow/reset_tree.tcl))
 $(eval $(call content_stamp,cts,$(ACQ_BUILD)/3_place.odb $(PNR_COMMON) flow/cts.tcl tools/hooks/cts.tcl))
 $(eval $(call content_stamp,grt,$(ACQ_BUILD)/4_cts.odb $(PNR_COMMON) flow/global_route.tcl))
