@@ -91,6 +91,22 @@ judge() {
     fi
 }
 
+# judge_pass NAME CHECK: the good input that a damaged copy is made from must pass
+judge_pass() {
+    name=$1
+    check=$2
+    status=$(cat "$work/$name.status")
+    line=$(grep "^CHECK $check " "$work/$name.log" | head -n 1)
+    if [ "$status" -eq 0 ] && [ "$(echo "$line" | cut -d' ' -f3)" = PASS ]; then
+        passed=$((passed + 1))
+        echo "ok      $name: ${line} (exit $status, $(cat "$work/$name.seconds") s)"
+    else
+        failed=$((failed + 1))
+        echo "FAILED  $name: ${line:-no CHECK $check line} (exit $status, expected PASS)"
+        grep -E 'ERROR|Error|release pin' "$work/$name.log" | head -n 3 | sed 's/^/        /'
+    fi
+}
+
 # cell audit
 damage netlist-cell "$netlist" "$work/offlist.v"
 run netlist-offlist audit --check cell_audit_netlist --verilog "$work/offlist.v"
@@ -180,6 +196,10 @@ if kind == "slide-pin":
     begin, end = block("  PIN clk\n", "  END clk\n")
     part = re.sub(r"RECT  (\S+) (\S+) (\S+)", lambda m: f"RECT  {float(m[1]) + 10:.2f} {m[2]} {float(m[3]) + 10:.2f}",
                   text[begin:end])
+elif kind == "pin-track":
+    begin, end = block("  PIN pk_valid\n", "  END pk_valid\n")
+    part = re.sub(r"RECT  (\S+) (\S+) (\S+)", lambda m: f"RECT  {float(m[1]) + 0.48:.3f} {m[2]} {float(m[3]) + 0.48:.3f}",
+                  text[begin:end])
 elif kind == "pin-edge":
     begin, end = block("  PIN pk_ready\n", "  END pk_ready\n")
     part = re.sub(r"RECT  (\S+) \S+ (\S+) \S+ ;", r"RECT  \1 0 \2 0.72 ;", text[begin:end])
@@ -231,6 +251,16 @@ run views-antenna views --items lef --lef-view "$work/antenna.lef"
 judge views-antenna views_lef_antenna measured
 run views-lef-truncated views --items lef --lef-view "$work/truncated.lef"
 judge views-lef-truncated views_lef_pins unread
+
+# Pins held at release 1.0.1's places. The committed abstract is the good input, and pk_valid one
+# Metal2 track (0.48 um) east of its place must fail.
+view_damage pin-track views/acq.lef "$work/pin-track.lef"
+run views-release-pins views --items pins --lef-view views/acq.lef
+judge_pass views-release-pins views_lef_release_pins
+run views-pin-track views --items pins --lef-view "$work/pin-track.lef"
+judge views-pin-track views_lef_release_pins measured
+run views-pin-list-missing views --items pins --lef-view views/acq.lef --pin-list "$work/missing.txt"
+judge views-pin-list-missing views_lef_release_pins unread
 
 view_damage late-output "$handoff/acq_slow.lib" "$work/late_output.lib"
 view_damage late-setup "$handoff/acq_slow.lib" "$work/late_setup.lib"

@@ -10,6 +10,9 @@ import sys
 import tempfile
 import tomllib
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import pin_list
+
 # Pin edges of the floorplan (Badgerhole-ACQ specification, Floorplan), first match binds
 PIN_EDGES = [
     ("smp_*", "west"),
@@ -34,7 +37,7 @@ AREA_TOLERANCE = 1e-5
 TIMER_TOLERANCE = 0.01
 # The fast view's clock-to-output must be clearly below the slow view's
 FAST_RATIO_MAX = 0.8
-ITEMS = ("lef", "lib", "sdc", "cells")
+ITEMS = ("lef", "pins", "lib", "sdc", "cells")
 
 
 class ViewError(Exception):
@@ -620,6 +623,21 @@ def check_lef(options):
     return passed
 
 
+def check_pins(options):
+    """Every pin, supplies included, where release 1.0.1 put it: no pin moved, resized, re-layered,
+    missing or extra."""
+    try:
+        held = pin_list.read_list(options.pin_list)
+        abstract = pin_list.read_lef(options.lef_view)
+    except (pin_list.PinError, OSError, ValueError, IndexError, KeyError) as error:
+        return unread(["views_lef_release_pins"], error)
+    faults = pin_list.differences(held, abstract)
+    for fault in faults[:10]:
+        print(f"views: release pin {fault}")
+    print(f"views: {len(held[2])} pins of {options.pin_list} against {options.lef_view}")
+    return result("views_lef_release_pins", not faults, len(faults), 0)
+
+
 def union_area(boxes, clip):
     xs = sorted({min(max(value, clip[0]), clip[2]) for box in boxes for value in (box[0], box[2])})
     area = 0.0
@@ -869,6 +887,7 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], help="MODE=FILE, default HANDOFF/acq_MODE.sdc")
     parser.add_argument("--netlist", help="default HANDOFF/acq.v")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF")
+    parser.add_argument("--pin-list", default="flow/pins_release_1_0_1.txt", help="the pins held from release 1.0.1")
     parser.add_argument("--lef", action="append", default=[], help="technology and cell LEFs")
     parser.add_argument("--liberty", action="append", default=[], help="the kit's Liberty at the slow corner")
     parser.add_argument("--limits", action="append", help="limits and the sign-off configuration, in "
@@ -901,6 +920,8 @@ def main():
     passed = True
     if "lef" in items:
         passed &= check_lef(options)
+    if "pins" in items:
+        passed &= check_pins(options)
     if "lib" in items:
         passed &= check_lib(options)
     if "sdc" in items:

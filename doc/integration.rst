@@ -106,7 +106,14 @@ the ring node. The chip must therefore take the new LEF view and pin table,
 and must not keep the pin positions of release 1.0. The regions are y =
 374.96 to 424.96 um on the west edge, x = 4,007.04 to 4,817.76 um at the east
 end of the north and south edges, and x = 2,112.44 to 2,142.44 um for ``clk``
-and ``rst_n``. A later rebuild can move the pins again within them.
+and ``rst_n``.
+
+From release 1.1 on, the pins are held where release 1.0.1 placed them. The
+floorplan places every pin from ``flow/pins_release_1_0_1.txt``, which was
+written once from that release's final DEF by ``flow/pin_list.py``, and
+``make check-views`` fails if a pin of the new LEF has moved, changed size or
+layer, or is missing or extra. The chip can therefore keep release 1.0.1's
+LEF and pin table.
 
 Supply
 ------

@@ -215,65 +215,100 @@ foreach inst [concat [dict values $banks] $code_ram] {
 read_sdc $::env(SDC_FILE)
 
 # Pins
-# The clock enters through the gap nearest the core's centre, between columns 1 and 2 at four columns.
-set core_middle [expr {($core_x0 + $core_x1) / 2}]
-set clock_gap ""
-for {set column 0} {$column < $columns - 1} {incr column} {
-  set x [expr {$core_x0 + $west_end + $column * $column_pitch + $bank_width + $gap / 2}]
-  if {$clock_gap eq "" || abs($x - $core_middle) < abs($clock_gap - $core_middle)} {
-    set clock_gap $x
-  }
-}
-set east_x0 [expr {$core_x0 + $bank_span + $halo_x}]
-set east_x1 $core_x1
-set sample_y [expr {([lindex $south_band 0] + [lindex $south_band 1]) / 2}]
-
-set pin_plan [list \
-  samples [format "left:%.2f-%.2f" [expr {$sample_y - 25}] [expr {$sample_y + 25}]] \
-    {smp_clk smp_rst_n smp_valid smp_i* smp_q*} \
-  report [format "top:%.2f-%.2f" $east_x0 $east_x1] \
-    {pk_* ring_out*} \
-  ring_and_test [format "bottom:%.2f-%.2f" $east_x0 $east_x1] \
-    {ring_in* ring_clk ring_rst_n scan_* test_mode} \
-  clock [format "bottom:%.2f-%.2f" [expr {$clock_gap - 15}] [expr {$clock_gap + 15}]] \
-    {clk rst_n}]
-
-set planned {}
-foreach {group region patterns} $pin_plan {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
+# The chip is built on release 1.0.1's abstract, so every pin is placed from that release's pin list
+# instead of by the pin placer, and fixed. The list is checked both ways against the netlist's ports.
+set pin_list [file join [file dirname [info script]] pins_release_1_0_1.txt]
+set held_pins [dict create]
+set supply_shapes [dict create]
+set list_file [open $pin_list]
+foreach line [split [read $list_file] "\n"] {
+  set line [string trim [lindex [split $line "#"] 0]]
+  if {$line eq ""} continue
+  switch [lindex $line 0] {
+    units {
+      if {[lindex $line 1] != $dbu} {
+        error "$pin_list is in [lindex $line 1] units a micron, the design in $dbu"
+      }
+    }
+    die {
+      set die [$block getDieArea]
+      set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+      if {[lrange $line 1 end] ne $die_box} {
+        error "die $die_box differs from the held pins' die [lrange $line 1 end] in $pin_list"
+      }
+    }
+    default {
+      lassign $line name direction use layer x0 y0 x1 y1
+      if {$use in {POWER GROUND}} {
+        dict lappend supply_shapes $name [list $layer $x0 $y0 $x1 $y1]
+      } elseif {[dict exists $held_pins $name]} {
+        error "pin $name is listed twice in $pin_list"
+      } else {
+        dict set held_pins $name [list $direction $layer $x0 $y0 $x1 $y1]
       }
     }
   }
-  if {[llength $names] == 0} {
-    error "pin group $group matches no port"
-  }
-  foreach name $names {
-    if {[dict exists $planned $name]} {
-      error "port $name is in pin groups [dict get $planned $name] and $group"
-    }
-    dict set planned $name $group
-  }
-  set_io_pin_constraint -pin_names $names -region $region
-  puts [format "Pins %-14s %-26s %3d ports" $group $region [llength $names]]
 }
+close $list_file
+
+set unlisted {}
 foreach bterm [$block getBTerms] {
-  if {![dict exists $planned [$bterm getName]]} {
-    error "port [$bterm getName] has no place in the pin plan"
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $held_pins $name]} {
+    lappend unlisted $name
+    continue
   }
+  lassign [dict get $held_pins $name] direction layer_name x0 y0 x1 y1
+  dict unset held_pins $name
+  if {[$bterm getIoType] ne $direction} {
+    error "port $name is [$bterm getIoType] in the netlist, $direction in $pin_list"
+  }
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "pin $name is on $layer_name, which the technology lacks"
+  }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+  $pin setPlacementStatus FIRM
 }
-place_pins -hor_layers Metal3 -ver_layers Metal2
+if {[llength $unlisted] > 0} {
+  error "ports missing from $pin_list: [join $unlisted {, }]"
+}
+if {[dict size $held_pins] > 0} {
+  error "pins of $pin_list that the netlist lacks: [join [dict keys $held_pins] {, }]"
+}
+puts "Pins: [llength [$block getBTerms]] ports placed from $pin_list"
 
 # One tie cell for each tied pin, placed by its load
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
 source [file join [file dirname [info script]] pdn.tcl]
+
+# The grid's TopMetal1 straps are the supply pins, so they must equal the held ones as well.
+foreach {name listed} $supply_shapes {
+  set bterm [$block findBTerm $name]
+  set shapes {}
+  if {$bterm ne "NULL"} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {[lsort $shapes] ne [lsort $listed]} {
+    error "supply pin $name: [llength $shapes] straps from the grid differ from the [llength $listed] of $pin_list"
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} && ![dict exists $supply_shapes [$bterm getName]]} {
+    error "supply pin [$bterm getName] is not in $pin_list"
+  }
+}
 
 write_db $::env(RESULTS_DIR)/2_floorplan.odb
 write_def $::env(RESULTS_DIR)/2_floorplan.def
