@@ -651,14 +651,18 @@ the share of cycles in which its gate stays shut.
      - 3%
      -
    * - Sample intake
-     - ``sample_count``, ``block_first``, ``block_dump``, ``block_final``,
-       ``s1_i``, ``s1_q``
+     - ``sample_count``, ``s1_i``, ``s1_q``
      - ``sample_accept``
      - 3%
-     - 2.8 with the next row
+     - 2.8 with the next two rows
+   * - Block flags
+     - ``block_first``, ``block_dump``, ``block_final``
+     - ``sample_accept`` in ``STATE_ARMED`` (``block_start``)
+     - under 1%
+     -
    * - Block sums
      - ``block_sum_i``, ``block_sum_q``
-     - ``sample_accept`` in ``STATE_ARMED``, or ``s2_valid``
+     - ``block_start`` or ``s2_valid``
      - 3%
      -
    * - Current code word
@@ -673,11 +677,16 @@ the share of cycles in which its gate stays shut.
        ``restart``
      - 1%
      -
-   * - Chip pointer
-     - ``chip``, ``sub``
+   * - Chip
+     - ``chip``
+     - ``restart``, or ``step`` with ``chip_end``
+     - 10%
+     - 1.8 with the next four rows
+   * - Sample within the chip
+     - ``sub``
      - ``restart`` or ``step``
      - 37%
-     - 1.8 with the next three rows
+     -
    * - Fill counter
      - ``fill_count``
      - ``restart`` or ``fill_step``
@@ -844,7 +853,7 @@ window, change only while a block streams in or the window fills, so the
 tree's logic is already quiet for most of the time outside the sweep.
 
 Altogether the plan expects a saving of about 68 mW less about 2.5 mW for
-the gates themselves (about 390 new gates, each clocked on every cycle: 24 a
+the gates themselves (about 410 new gates, each clocked on every cycle: 26 a
 lane, 16 in the sorter and report and 84 in the broadcast stages), so about
 120 mW on the sustained workload.
 

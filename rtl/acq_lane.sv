@@ -5,6 +5,7 @@
 // 44-sample code window, fed from the shared code RAM through a two-word prefetch, moves on by one
 // sample per hypothesis. One adder tree forms the I and the Q correlation on alternate cycles, and
 // the bank is read on one cycle and written on the next, each word five cycles after its read.
+// Most register groups sit behind clock gates that open only in the cycles in which they load.
 module acq_lane #(
   parameter int LANE = 0
 ) (
@@ -135,30 +136,54 @@ module acq_lane #(
   logic [15:0] phase_excess;
   logic        compared;
   logic        restart;
+  logic        reduce_step;
   logic [9:0]  sweep_count;
   logic        sweep_done;
+  logic        block_phase_clk;
+  logic        excess_clk;
 
   assign restart = state == STATE_REDUCE && compared && phase_excess[15];
+  assign reduce_step = state == STATE_REDUCE && compared && !phase_excess[15];
   assign sweep_done = state == STATE_SWEEP && sweep_count == 10'd1023;
+
+  acq_clock_gate u_block_phase_gate (
+    .clk         (clk),
+    .enable      (go || reduce_step || sweep_done),
+    .test_enable (scan_en),
+    .gated_clk   (block_phase_clk)
+  );
+
+  acq_clock_gate u_excess_gate (
+    .clk         (clk),
+    .enable      (state == STATE_REDUCE),
+    .test_enable (scan_en),
+    .gated_clk   (excess_clk)
+  );
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       compared <= 1'b0;
-      phase_excess <= '0;
     end else begin
       compared <= state == STATE_REDUCE && !compared && !go && !stop;
+    end
+  end
+
+  always_ff @(posedge excess_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      phase_excess <= '0;
+    end else begin
       phase_excess <= {1'b0, block_phase} - {1'b0, code_samples};
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge block_phase_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       block_phase <= '0;
     end else if (go) begin
       block_phase <= {1'b0, start_phase};
-    end else if (state == STATE_REDUCE && compared && !phase_excess[15]) begin
+    end else if (reduce_step) begin
       block_phase <= phase_excess[14:0];
-    end else if (sweep_done) begin
+    end else begin
       block_phase <= block_phase + 15'd44;
     end
   end
@@ -176,43 +201,89 @@ module acq_lane #(
   logic        s1_last;
   logic [3:0]  s1_i;
   logic [3:0]  s1_q;
+  logic        block_start;
+  logic        intake_clk;
+  logic        block_clk;
+  logic        carrier_low_clk;
+  logic        carrier_high_clk;
 
   assign sample_accept = st_valid && ((state == STATE_ARMED && st_first) || (state == STATE_STREAM && sample_count != 6'd44));
+  assign block_start = sample_accept && state == STATE_ARMED;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  acq_clock_gate u_intake_gate (
+    .clk         (clk),
+    .enable      (sample_accept),
+    .test_enable (scan_en),
+    .gated_clk   (intake_clk)
+  );
+
+  acq_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_start),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge intake_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sample_count <= '0;
+      s1_i <= '0;
+      s1_q <= '0;
+    end else begin
+      sample_count <= state == STATE_ARMED ? 6'd1 : sample_count + 6'd1;
+      s1_i <= st_i;
+      s1_q <= st_q;
+    end
+  end
+
+  // Block flags, from the first sample
+  always_ff @(posedge block_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       block_first <= 1'b0;
       block_dump <= 1'b0;
       block_final <= 1'b0;
-    end else if (sample_accept && state == STATE_ARMED) begin
-      sample_count <= 6'd1;
+    end else begin
       block_first <= blk_first;
       block_dump <= blk_dump;
       block_final <= blk_final;
-    end else if (sample_accept) begin
-      sample_count <= sample_count + 6'd1;
     end
   end
 
   // The upper half of the NCO takes the carry of the lower half one cycle later, while the sample
   // waits in S1, so it holds the upper bits of the phase before that sample.
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  acq_clock_gate u_carrier_low_gate (
+    .clk         (clk),
+    .enable      (go || sample_accept),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_low_clk)
+  );
+
+  acq_clock_gate u_carrier_high_gate (
+    .clk         (clk),
+    .enable      (go || s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (carrier_high_clk)
+  );
+
+  always_ff @(posedge carrier_low_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       carrier_low <= '0;
       carrier_carry <= 1'b0;
-      carrier_high <= '0;
     end else if (go) begin
       carrier_low <= '0;
       carrier_carry <= 1'b0;
+    end else begin
+      {carrier_carry, carrier_low} <= {1'b0, carrier_low} + {1'b0, freq[15:0]};
+    end
+  end
+
+  always_ff @(posedge carrier_high_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      carrier_high <= '0;
+    end else if (go) begin
       carrier_high <= '0;
     end else begin
-      if (sample_accept) begin
-        {carrier_carry, carrier_low} <= {1'b0, carrier_low} + {1'b0, freq[15:0]};
-      end
-      if (s1_valid) begin
-        carrier_high <= carrier_high + freq[31:16] + 16'(carrier_carry);
-      end
+      carrier_high <= carrier_high + freq[31:16] + 16'(carrier_carry);
     end
   end
 
@@ -220,13 +291,9 @@ module acq_lane #(
     if (!core_rst_n) begin
       s1_valid <= 1'b0;
       s1_last <= 1'b0;
-      s1_i <= '0;
-      s1_q <= '0;
     end else begin
       s1_valid <= sample_accept && !go && !stop;
       s1_last <= sample_accept && state == STATE_STREAM && sample_count == 6'd43 && !go && !stop;
-      s1_i <= st_i;
-      s1_q <= st_q;
     end
   end
 
@@ -256,6 +323,7 @@ module acq_lane #(
   logic signed [11:0]     block_sum_q;
   logic signed [5:0]      newest_i;
   logic signed [5:0]      newest_q;
+  logic                   block_sum_clk;
 
   acq_clock_gate u_wiped_gate (
     .clk         (clk),
@@ -278,20 +346,31 @@ module acq_lane #(
   assign newest_i = wiped_i[SAMPLES*6-1 -: 6];
   assign newest_q = wiped_q[SAMPLES*6-1 -: 6];
 
+  acq_clock_gate u_block_sum_gate (
+    .clk         (clk),
+    .enable      (block_start || s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (block_sum_clk)
+  );
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge block_sum_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      block_sum_i <= '0;
+      block_sum_q <= '0;
+    end else if (block_start) begin
       block_sum_i <= '0;
       block_sum_q <= '0;
     end else begin
-      s2_valid <= s1_valid;
-      if (sample_accept && state == STATE_ARMED) begin
-        block_sum_i <= '0;
-        block_sum_q <= '0;
-      end else if (s2_valid) begin
-        block_sum_i <= block_sum_i + 12'(newest_i);
-        block_sum_q <= block_sum_q + 12'(newest_q);
-      end
+      block_sum_i <= block_sum_i + 12'(newest_i);
+      block_sum_q <= block_sum_q + 12'(newest_q);
     end
   end
 
@@ -321,6 +400,15 @@ module acq_lane #(
   logic        fetching;
   logic        outstanding;
   logic        issue;
+  logic        word_now_load;
+  logic        word_next_load;
+  logic        word_now_clk;
+  logic        word_next_clk;
+  logic        chip_clk;
+  logic        sub_clk;
+  logic        fill_clk;
+  logic        fetch_clk;
+  logic        request_clk;
 
   assign restart_chip = beidou ? {1'b0, block_phase[11:1]} : block_phase[13:2];
   assign restart_sub = beidou ? {1'b0, block_phase[0]} : block_phase[1:0];
@@ -340,10 +428,44 @@ module acq_lane #(
   assign fetching = state == STATE_FILL || state == STATE_ARMED || state == STATE_STREAM || state == STATE_SWEEP;
   assign issue = fetching && !outstanding && !(now_valid && next_valid);
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // Prefetch words
+  assign word_now_load = !go && !restart && ((switch_word && (next_valid || take)) || (!switch_word && take && !now_valid));
+  assign word_next_load = take && now_valid && !switch_word;
+
+  acq_clock_gate u_word_now_gate (
+    .clk         (clk),
+    .enable      (word_now_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_now_clk)
+  );
+
+  acq_clock_gate u_word_next_gate (
+    .clk         (clk),
+    .enable      (word_next_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_next_clk)
+  );
+
+  always_ff @(posedge word_now_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_now <= '0;
+    end else if (switch_word && next_valid) begin
+      word_now <= word_next;
+    end else begin
+      word_now <= cd_word;
+    end
+  end
+
+  always_ff @(posedge word_next_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       word_next <= '0;
+    end else begin
+      word_next <= cd_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       now_valid <= 1'b0;
       next_valid <= 1'b0;
     end else if (go || restart) begin
@@ -351,55 +473,99 @@ module acq_lane #(
       next_valid <= 1'b0;
     end else if (switch_word) begin
       next_valid <= 1'b0;
-      if (next_valid) begin
-        word_now <= word_next;
-      end else if (take) begin
-        word_now <= cd_word;
-      end
       now_valid <= next_valid || take;
     end else if (take && now_valid) begin
-      word_next <= cd_word;
       next_valid <= 1'b1;
     end else if (take) begin
-      word_now <= cd_word;
       now_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // Chip pointer and fill count
+  acq_clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (restart || (step && chip_end)),
+    .test_enable (scan_en),
+    .gated_clk   (chip_clk)
+  );
+
+  acq_clock_gate u_sub_gate (
+    .clk         (clk),
+    .enable      (restart || step),
+    .test_enable (scan_en),
+    .gated_clk   (sub_clk)
+  );
+
+  acq_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (restart || fill_step),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge chip_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       chip <= '0;
-      sub <= '0;
-      fill_count <= '0;
     end else if (restart) begin
       chip <= restart_chip;
+    end else begin
+      chip <= code_end ? 12'd0 : chip + 12'd1;
+    end
+  end
+
+  always_ff @(posedge sub_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sub <= '0;
+    end else if (restart) begin
       sub <= restart_sub;
+    end else begin
+      sub <= chip_end ? 2'd0 : sub + 2'd1;
+    end
+  end
+
+  always_ff @(posedge fill_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       fill_count <= '0;
-    end else if (step) begin
-      if (chip_end) begin
-        sub <= '0;
-        chip <= code_end ? 12'd0 : chip + 12'd1;
-      end else begin
-        sub <= sub + 2'd1;
-      end
-      if (fill_step) begin
-        fill_count <= fill_count + 6'd1;
-      end
+    end else if (restart) begin
+      fill_count <= '0;
+    end else begin
+      fill_count <= fill_count + 6'd1;
     end
   end
 
   // Code word requests, one outstanding at a time
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  acq_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (restart || issue),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  acq_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fetch_addr <= '0;
-      rq_addr <= '0;
-      rq_tag <= 1'b0;
     end else if (restart) begin
       fetch_addr <= restart_chip[11:4];
-    end else if (issue) begin
+    end else begin
+      fetch_addr <= fetch_addr == last_word ? 8'd0 : fetch_addr + 8'd1;
+    end
+  end
+
+  // A restart comes only in STATE_REDUCE, where no request issues
+  always_ff @(posedge request_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rq_addr <= '0;
+      rq_tag <= 1'b0;
+    end else begin
       rq_addr <= fetch_addr;
       rq_tag <= !rq_tag;
-      fetch_addr <= fetch_addr == last_word ? 8'd0 : fetch_addr + 8'd1;
     end
   end
 
@@ -521,6 +687,11 @@ module acq_lane #(
   logic signed [11:0] corr_negated;
   logic signed [11:0] corr_held;
   logic signed [11:0] corr_negated_held;
+  logic               tree_first_clk;
+  logic               tree_second_clk;
+  logic               negative_clk;
+  logic               corr_clk;
+  logic               held_clk;
 
   always_comb begin
     for (int k = 0; k < SAMPLES; k++) begin
@@ -534,7 +705,29 @@ module acq_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // Adder tree, I half then Q half
+  acq_clock_gate u_tree_first_gate (
+    .clk         (clk),
+    .enable      (tree_enter || stage_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (tree_first_clk)
+  );
+
+  acq_clock_gate u_tree_second_gate (
+    .clk         (clk),
+    .enable      (stage_valid[1] || stage_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (tree_second_clk)
+  );
+
+  acq_clock_gate u_negative_gate (
+    .clk         (clk),
+    .enable      (stage_valid[2] || stage_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (negative_clk)
+  );
+
+  always_ff @(posedge tree_first_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int j = 0; j < GROUPS; j++) begin
         group_sum[j] <= '0;
@@ -546,16 +739,22 @@ module acq_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge tree_second_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       part_sum[0] <= '0;
       part_sum[1] <= '0;
       part_sum[2] <= '0;
-      negative_sum <= '0;
     end else begin
       part_sum[0] <= 10'(group_sum[0]) + 10'(group_sum[1]) + 10'(group_sum[2]) + 10'(group_sum[3]);
       part_sum[1] <= 10'(group_sum[4]) + 10'(group_sum[5]) + 10'(group_sum[6]) + 10'(group_sum[7]);
       part_sum[2] <= 10'(group_sum[8]) + 10'(group_sum[9]) + 10'(group_sum[10]);
+    end
+  end
+
+  always_ff @(posedge negative_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      negative_sum <= '0;
+    end else begin
       negative_sum <= 12'(part_sum[0]) + 12'(part_sum[1]) + 12'(part_sum[2]);
     end
   end
@@ -564,15 +763,35 @@ module acq_lane #(
   assign block_sum = stage_valid[3] ? 13'(block_sum_i) : 13'(block_sum_q);
 
   // The I result waits one cycle in the held copy for its Q partner
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  acq_clock_gate u_corr_gate (
+    .clk         (clk),
+    .enable      (stage_valid[3] || stage_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (corr_clk)
+  );
+
+  acq_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge corr_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       corr <= '0;
       corr_negated <= '0;
-      corr_held <= '0;
-      corr_negated_held <= '0;
     end else begin
       corr <= 12'(block_sum - twice_negative);
       corr_negated <= 12'(twice_negative - block_sum);
+    end
+  end
+
+  always_ff @(posedge held_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      corr_held <= '0;
+      corr_negated_held <= '0;
+    end else begin
       corr_held <= corr;
       corr_negated_held <= corr_negated;
     end
@@ -591,43 +810,102 @@ module acq_lane #(
   logic [63:0] bank_dout;
   logic [63:0] word_read;
   logic [63:0] write_word;
+  logic        address_clk;
+  logic        read_count_clk;
+  logic        write_count_clk;
+  logic        e2_clk;
+  logic        e3_clk;
+  logic        e4_clk;
+  logic        e5_clk;
 
   assign read_slot = stage_valid[2];
   assign write_slot = stage_valid[7];
 
+  acq_clock_gate u_read_count_gate (
+    .clk         (clk),
+    .enable      (go || read_slot),
+    .test_enable (scan_en),
+    .gated_clk   (read_count_clk)
+  );
+
+  acq_clock_gate u_write_count_gate (
+    .clk         (clk),
+    .enable      (go || write_slot),
+    .test_enable (scan_en),
+    .gated_clk   (write_count_clk)
+  );
+
+  acq_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (read_slot || write_slot),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  acq_clock_gate u_e5_gate (
+    .clk         (clk),
+    .enable      (write_slot),
+    .test_enable (scan_en),
+    .gated_clk   (e5_clk)
+  );
+
+  always_ff @(posedge read_count_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_hyp <= '0;
+    end else if (go) begin
+      read_hyp <= '0;
+    end else begin
+      read_hyp <= read_hyp + 9'd1;
+    end
+  end
+
+  always_ff @(posedge write_count_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_hyp <= '0;
+    end else if (go) begin
+      write_hyp <= '0;
+    end else begin
+      write_hyp <= write_hyp + 9'd1;
+    end
+  end
+
+  // The enables fall after every access
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bank_men <= 1'b0;
       bank_wen <= 1'b0;
       bank_ren <= 1'b0;
-      bank_addr <= '0;
-      bank_din <= '0;
-      read_hyp <= '0;
-      write_hyp <= '0;
+    end else if (read_slot) begin
+      bank_men <= !block_first;
+      bank_ren <= !block_first;
+      bank_wen <= 1'b0;
+    end else if (write_slot) begin
+      bank_men <= 1'b1;
+      bank_ren <= 1'b0;
+      bank_wen <= 1'b1;
     end else begin
-      if (go) begin
-        read_hyp <= '0;
-        write_hyp <= '0;
-      end else begin
-        read_hyp <= read_hyp + 9'(read_slot);
-        write_hyp <= write_hyp + 9'(write_slot);
-      end
-      if (read_slot) begin
-        bank_men <= !block_first;
-        bank_ren <= !block_first;
-        bank_wen <= 1'b0;
-        bank_addr <= read_hyp;
-      end else if (write_slot) begin
-        bank_men <= 1'b1;
-        bank_ren <= 1'b0;
-        bank_wen <= 1'b1;
-        bank_addr <= write_hyp;
-        bank_din <= write_word;
-      end else begin
-        bank_men <= 1'b0;
-        bank_ren <= 1'b0;
-        bank_wen <= 1'b0;
-      end
+      bank_men <= 1'b0;
+      bank_ren <= 1'b0;
+      bank_wen <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bank_addr <= '0;
+    end else if (read_slot) begin
+      bank_addr <= read_hyp;
+    end else begin
+      bank_addr <= write_hyp;
+    end
+  end
+
+  // E5: write data, also the final sum that the sorter takes
+  always_ff @(posedge e5_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bank_din <= '0;
+    end else begin
+      bank_din <= write_word;
     end
   end
 
@@ -641,8 +919,15 @@ module acq_lane #(
     .dout (bank_dout)
   );
 
-  // E2: output register right at the macro pins
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // E2: output register right at the macro pins, loaded the cycle after E1
+  acq_clock_gate u_e2_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (e2_clk)
+  );
+
+  always_ff @(posedge e2_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_read <= '0;
     end else begin
@@ -675,7 +960,14 @@ module acq_lane #(
   assign negated_i = ~old_i + 20'(corr_negated_held) + 20'sd1;
   assign negated_q = ~old_q + 20'(corr_negated) + 20'sd1;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  acq_clock_gate u_e3_gate (
+    .clk         (clk),
+    .enable      (stage_valid[5]),
+    .test_enable (scan_en),
+    .gated_clk   (e3_clk)
+  );
+
+  always_ff @(posedge e3_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       e3_i <= '0;
       e3_q <= '0;
@@ -702,7 +994,14 @@ module acq_lane #(
   assign magnitude_i_large = e3_abs_i + (e3_abs_q >> 2) + (e3_abs_q >> 3);
   assign magnitude_q_large = e3_abs_q + (e3_abs_i >> 2) + (e3_abs_i >> 3);
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  acq_clock_gate u_e4_gate (
+    .clk         (clk),
+    .enable      (stage_valid[6]),
+    .test_enable (scan_en),
+    .gated_clk   (e4_clk)
+  );
+
+  always_ff @(posedge e4_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       e4_i <= '0;
       e4_q <= '0;
