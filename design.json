@@ -16,6 +16,7 @@
   "rtl/acq_code_feed.sv",
   "rtl/acq_sorter.sv",
   "rtl/acq_report.sv",
+  "rtl/acq_gated_pipe.sv",
   "rtl/acq.sv"
  ],
  "inc": [],

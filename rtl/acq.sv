@@ -377,31 +377,65 @@ module acq #(
         localparam int LAST_LANE = (3 * c + 2 < LANES) ? 3 * c + 2 : LANES - 1;
 
         for (genvar b = 0; b < BANDS; b++) begin : g_band
+            // Valid bits on the free clock, the rest loaded only with them
             acq_pipe #(
-                .WIDTH(STREAM_BITS)
+                .WIDTH(1)
+            ) u_stream_valid_stage (
+                .clk(clk),
+                .rst_n(core_rst_n),
+                .d(stream_bus[b][c][STREAM_BITS-1]),
+                .q(stream_bus[b][c+1][STREAM_BITS-1])
+            );
+
+            acq_gated_pipe #(
+                .WIDTH(STREAM_BITS-1)
             ) u_stream_stage (
                 .clk(clk),
                 .rst_n(core_rst_n),
-                .d(stream_bus[b][c]),
-                .q(stream_bus[b][c+1])
+                .scan_en(scan_en),
+                .enable(stream_bus[b][c][STREAM_BITS-1]),
+                .d(stream_bus[b][c][STREAM_BITS-2:0]),
+                .q(stream_bus[b][c+1][STREAM_BITS-2:0])
             );
 
             acq_pipe #(
-                .WIDTH(CODE_BITS)
+                .WIDTH(1)
+            ) u_code_valid_stage (
+                .clk(clk),
+                .rst_n(core_rst_n),
+                .d(code_bus[b][c][CODE_BITS-1]),
+                .q(code_bus[b][c+1][CODE_BITS-1])
+            );
+
+            acq_gated_pipe #(
+                .WIDTH(CODE_BITS-1)
             ) u_code_stage (
                 .clk(clk),
                 .rst_n(core_rst_n),
-                .d(code_bus[b][c]),
-                .q(code_bus[b][c+1])
+                .scan_en(scan_en),
+                .enable(code_bus[b][c][CODE_BITS-1]),
+                .d(code_bus[b][c][CODE_BITS-2:0]),
+                .q(code_bus[b][c+1][CODE_BITS-2:0])
             );
 
             acq_pipe #(
-                .WIDTH(CONFIG_BITS)
+                .WIDTH(1)
+            ) u_config_valid_stage (
+                .clk(clk),
+                .rst_n(core_rst_n),
+                .d(config_bus[b][c+1][CONFIG_BITS-1]),
+                .q(config_bus[b][c][CONFIG_BITS-1])
+            );
+
+            acq_gated_pipe #(
+                .WIDTH(CONFIG_BITS-1)
             ) u_config_stage (
                 .clk(clk),
                 .rst_n(core_rst_n),
-                .d(config_bus[b][c+1]),
-                .q(config_bus[b][c])
+                .scan_en(scan_en),
+                .enable(config_bus[b][c+1][CONFIG_BITS-1]),
+                .d(config_bus[b][c+1][CONFIG_BITS-2:0]),
+                .q(config_bus[b][c][CONFIG_BITS-2:0])
             );
 
             acq_pipe #(
@@ -479,25 +513,41 @@ module acq #(
         assign request_path[0] = {lane_rq_tag[l], lane_rq_addr[l*8 +: 8]};
         assign result_path[0] = {lane_sat[l], lane_nc_valid[l], lane_nc_value[l*24 +: 24], lane_nc_hyp[l*9 +: 9]};
 
+        // A lane changes its request address only together with the tag, so a stage that sees
+        // the tag it holds would load the address it holds too.
         for (genvar s = 0; s < WEST_STAGES; s++) begin : g_west
-            acq_pipe #(
+            acq_gated_pipe #(
                 .WIDTH(REQUEST_BITS)
             ) u_request_stage (
                 .clk(clk),
                 .rst_n(core_rst_n),
+                .scan_en(scan_en),
+                .enable(request_path[s][8] != request_path[s+1][8]),
                 .d(request_path[s]),
                 .q(request_path[s+1])
             );
         end
 
+        // Saturation and valid on the free clock, the sum loaded only with its valid
         for (genvar s = 0; s < EAST_STAGES; s++) begin : g_east
             acq_pipe #(
-                .WIDTH(RESULT_BITS)
+                .WIDTH(2)
+            ) u_result_flag_stage (
+                .clk(clk),
+                .rst_n(core_rst_n),
+                .d(result_path[s][34:33]),
+                .q(result_path[s+1][34:33])
+            );
+
+            acq_gated_pipe #(
+                .WIDTH(RESULT_BITS-2)
             ) u_result_stage (
                 .clk(clk),
                 .rst_n(core_rst_n),
-                .d(result_path[s]),
-                .q(result_path[s+1])
+                .scan_en(scan_en),
+                .enable(result_path[s][33]),
+                .d(result_path[s][32:0]),
+                .q(result_path[s+1][32:0])
             );
         end
 
@@ -525,6 +575,7 @@ module acq #(
     ) u_sorter (
         .clk(clk),
         .core_rst_n(core_rst_n),
+        .scan_en(scan_en),
         .clear(sorter_clear),
         .nc_valid(sorter_nc_valid),
         .nc_value(sorter_nc_value),
@@ -545,6 +596,7 @@ module acq #(
     ) u_report (
         .clk(clk),
         .core_rst_n(core_rst_n),
+        .scan_en(scan_en),
         .send(report_send),
         .sat(report_sat),
         .blocks_m1(report_blocks_m1),

@@ -10,6 +10,7 @@ module acq_sorter #(
 ) (
   input  logic                clk,
   input  logic                core_rst_n,
+  input  logic                scan_en,
   input  logic                clear,
   input  logic [LANES-1:0]    nc_valid,
   input  logic [LANES*24-1:0] nc_value,
@@ -54,71 +55,88 @@ module acq_sorter #(
     end
   end
 
-  // Lane lists, entry 0 the strongest
-  logic [23:0] list_value [LANES][PEAKS];
-  logic [8:0]  list_hyp [LANES][PEAKS];
-  logic        list_valid [LANES][PEAKS];
-  logic        below [LANES][PEAKS];
+  // Last entry of each lane list, which moves on to the next list while draining
+  logic [23:0] tail_value [LANES];
+  logic [8:0]  tail_hyp [LANES];
+  logic        tail_valid [LANES];
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
+  // Lane lists, entry 0 the strongest. An arriving sum goes ahead of the first entry below it,
+  // and the entries from there on move down one place. Sums arrive in rising hypothesis order, so
+  // an equal entry stays ahead.
+  for (genvar l = 0; l < LANES; l++) begin : g_list
+    logic [23:0] list_value [PEAKS];
+    logic [8:0]  list_hyp [PEAKS];
+    logic        list_valid [PEAKS];
+    logic        below [PEAKS];
+    logic [23:0] head_value;
+    logic [8:0]  head_hyp;
+    logic        head_valid;
+    logic        list_clk;
+
+    always_comb begin
       for (int k = 0; k < PEAKS; k++) begin
-        below[l][k] = !list_valid[l][k] || nc_value[l*24 +: 24] > list_value[l][k];
+        below[k] = !list_valid[k] || nc_value[l*24 +: 24] > list_value[k];
       end
     end
-  end
 
-  // An arriving sum goes ahead of the first entry below it, and the entries from there on move
-  // down one place. Sums arrive in rising hypothesis order, so an equal entry stays ahead.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      for (int l = 0; l < LANES; l++) begin
+    assign tail_value[l] = list_value[PEAKS-1];
+    assign tail_hyp[l] = list_hyp[PEAKS-1];
+    assign tail_valid[l] = list_valid[PEAKS-1];
+
+    // Entry moving into the head while draining
+    if (l == 0) begin : g_first
+      assign head_value = list_value[0];
+      assign head_hyp = list_hyp[0];
+      assign head_valid = 1'b0;
+    end else begin : g_next
+      assign head_value = tail_value[l-1];
+      assign head_hyp = tail_hyp[l-1];
+      assign head_valid = tail_valid[l-1];
+    end
+
+    acq_clock_gate u_list_gate (
+      .clk(clk),
+      .enable(clear | draining | nc_valid[l]),
+      .test_enable(scan_en),
+      .gated_clk(list_clk)
+    );
+
+    always_ff @(posedge list_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
         for (int k = 0; k < PEAKS; k++) begin
-          list_value[l][k] <= '0;
-          list_hyp[l][k] <= '0;
-          list_valid[l][k] <= 1'b0;
+          list_value[k] <= '0;
+          list_hyp[k] <= '0;
+          list_valid[k] <= 1'b0;
         end
-      end
-    end else if (clear) begin
-      for (int l = 0; l < LANES; l++) begin
+      end else if (clear) begin
         for (int k = 0; k < PEAKS; k++) begin
-          list_valid[l][k] <= 1'b0;
+          list_valid[k] <= 1'b0;
         end
-      end
-    end else if (draining) begin
-      for (int l = 0; l < LANES; l++) begin
+      end else if (draining) begin
         for (int k = PEAKS - 1; k > 0; k--) begin
-          list_value[l][k] <= list_value[l][k-1];
-          list_hyp[l][k] <= list_hyp[l][k-1];
-          list_valid[l][k] <= list_valid[l][k-1];
+          list_value[k] <= list_value[k-1];
+          list_hyp[k] <= list_hyp[k-1];
+          list_valid[k] <= list_valid[k-1];
         end
-        if (l == 0) begin
-          list_valid[l][0] <= 1'b0;
-        end else begin
-          list_value[l][0] <= list_value[l-1][PEAKS-1];
-          list_hyp[l][0] <= list_hyp[l-1][PEAKS-1];
-          list_valid[l][0] <= list_valid[l-1][PEAKS-1];
+        list_value[0] <= head_value;
+        list_hyp[0] <= head_hyp;
+        list_valid[0] <= head_valid;
+      end else begin
+        for (int k = PEAKS - 1; k > 0; k--) begin
+          if (below[k-1]) begin
+            list_value[k] <= list_value[k-1];
+            list_hyp[k] <= list_hyp[k-1];
+            list_valid[k] <= list_valid[k-1];
+          end else if (below[k]) begin
+            list_value[k] <= nc_value[l*24 +: 24];
+            list_hyp[k] <= nc_hyp[l*9 +: 9];
+            list_valid[k] <= 1'b1;
+          end
         end
-      end
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        if (nc_valid[l]) begin
-          for (int k = PEAKS - 1; k > 0; k--) begin
-            if (below[l][k-1]) begin
-              list_value[l][k] <= list_value[l][k-1];
-              list_hyp[l][k] <= list_hyp[l][k-1];
-              list_valid[l][k] <= list_valid[l][k-1];
-            end else if (below[l][k]) begin
-              list_value[l][k] <= nc_value[l*24 +: 24];
-              list_hyp[l][k] <= nc_hyp[l*9 +: 9];
-              list_valid[l][k] <= 1'b1;
-            end
-          end
-          if (below[l][0]) begin
-            list_value[l][0] <= nc_value[l*24 +: 24];
-            list_hyp[l][0] <= nc_hyp[l*9 +: 9];
-            list_valid[l][0] <= 1'b1;
-          end
+        if (below[0]) begin
+          list_value[0] <= nc_value[l*24 +: 24];
+          list_hyp[0] <= nc_hyp[l*9 +: 9];
+          list_valid[0] <= 1'b1;
         end
       end
     end
@@ -134,9 +152,9 @@ module acq_sorter #(
   logic        top_valid [PEAKS];
   logic        top_below [PEAKS];
 
-  assign chain_value = list_value[LANES-1][PEAKS-1];
-  assign chain_hyp = list_hyp[LANES-1][PEAKS-1];
-  assign chain_valid = draining && list_valid[LANES-1][PEAKS-1];
+  assign chain_value = tail_value[LANES-1];
+  assign chain_hyp = tail_hyp[LANES-1];
+  assign chain_valid = draining && tail_valid[LANES-1];
 
   always_comb begin
     for (int k = 0; k < PEAKS; k++) begin
@@ -144,7 +162,16 @@ module acq_sorter #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  logic peak_clk;
+
+  acq_clock_gate u_peak_gate (
+    .clk(clk),
+    .enable(clear | chain_valid),
+    .test_enable(scan_en),
+    .gated_clk(peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int k = 0; k < PEAKS; k++) begin
         top_value[k] <= '0;
@@ -159,7 +186,7 @@ module acq_sorter #(
         top_hyp[k] <= '0;
         top_valid[k] <= 1'b0;
       end
-    end else if (chain_valid) begin
+    end else begin
       for (int k = PEAKS - 1; k > 0; k--) begin
         if (top_below[k-1]) begin
           top_value[k] <= top_value[k-1];
@@ -216,7 +243,27 @@ module acq_sorter #(
     end
   end
 
+  // The stages load zeros for three cycles after the last sum (triple sums, round sum, then the
+  // carry into the upper half), so the gate stays open until no sum came in the last three.
+  logic [2:0] noise_busy;
+  logic       noise_clk;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      noise_busy <= '0;
+    end else begin
+      noise_busy <= {noise_busy[1:0], nc_valid != '0};
+    end
+  end
+
+  acq_clock_gate u_noise_gate (
+    .clk(clk),
+    .enable(clear | (nc_valid != '0) | (noise_busy != '0)),
+    .test_enable(scan_en),
+    .gated_clk(noise_clk)
+  );
+
+  always_ff @(posedge noise_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int t = 0; t < TRIPLES; t++) begin
         triple_sum[t] <= '0;

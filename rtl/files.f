@@ -14,4 +14,5 @@ rtl/acq_lane.sv
 rtl/acq_code_feed.sv
 rtl/acq_sorter.sv
 rtl/acq_report.sv
+rtl/acq_gated_pipe.sv
 rtl/acq.sv
