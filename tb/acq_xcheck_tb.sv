@@ -73,8 +73,8 @@ module acq_xcheck_tb;
             ring_rst_n = 1'b1;
         end
 
-        // Three cycles of the slowest clock let every synchronizer release
-        repeat (3) @(negedge smp_clk);
+        // The outputs are checked from the first core cycle after the resets, while the
+        // synchronizers still hold their domains, since no output may be unknown at any time then
         for (int cycle = 0; cycle < 200; cycle++) begin
             @(negedge clk);
             check_outputs($sformatf("core cycle %0d after reset", cycle));
