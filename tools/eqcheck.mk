@@ -36,10 +36,10 @@ EQ_WALL ?= 1800
 
 # Gate changed in the bad copy: the first EQ_BAD_CELL on a net named like EQ_BAD_NET becomes an
 # EQ_BAD_INTO. A gate deep in a lane gave no trace to a port and left the proof without an answer,
-# so the default sits on the report's output path.
-EQ_BAD_CELL ?= sg13g2_and2_1
-EQ_BAD_INTO ?= sg13g2_or2_1
-EQ_BAD_NET ?= u_report.staged
+# so the default sits on the report's output path, in the word select that feeds the staged word.
+EQ_BAD_CELL ?= sg13g2_nor3_1
+EQ_BAD_INTO ?= sg13g2_nand3_1
+EQ_BAD_NET ?= u_report.select
 
 # Layout cells without a function are dropped from the copy, and the scan outputs become inner
 # wires, since the reference lacks them

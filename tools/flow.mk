@@ -30,8 +30,8 @@ FORCE:
 define content_stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.$$$$$$$$
-	@if cmp -s $$@.$$$$$$$$ $$@; then rm -f $$@.$$$$$$$$; else mv -f $$@.$$$$$$$$ $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 PNR_COMMON = kit/dont_use.txt flow/views.tcl flow/setup.tcl $(ACQ_SDC) $(wildcard $(dir $(ACQ_SDC))*.sdc)
@@ -168,3 +168,10 @@ power-breakdown: flow/power_breakdown.tcl flow/power_breakdown.py $(POWER_DIR)/e
 	  --log $(POWER_DIR)/power_breakdown.log --activity $(POWER_ACTIVITY) --activity-log $(POWER_WINDOW_LOG) \
 	  --enables $(POWER_DIR)/enable_counts.log --reference $(POWER_SIGNOFF)/power/instances.tsv \
 	  --output $(POWER_DIR)/breakdown.rst
+
+# Clock gates on the tree: enable slack at the slow corner and each gate's lead on its registers
+.PHONY: gate-report
+gate-report: $(ACQ_BUILD)/4_cts.odb flow/gate_report.tcl
+	$(PNR_ENV) INPUT_DB=$< OUTPUT=$(ACQ_BUILD)/reports/clock_gates.txt $(LAYPNR) -threads 2 -exit -no_init \
+	  -log $(ACQ_BUILD)/logs/gate_report.log flow/gate_report.tcl > /dev/null
+	tail -n 1 $(ACQ_BUILD)/logs/gate_report.log
