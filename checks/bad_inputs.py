@@ -195,6 +195,20 @@ def pin_edge(options):
     raise SystemExit(f"bad_inputs: no pin {options.pin}")
 
 
+def die_wide(options):
+    # The die one site wider than the frozen outline
+    text = DefText(options.input)
+    for index, line in enumerate(text.lines):
+        match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line.strip())
+        if match:
+            x1 = int(match.group(3)) + 480
+            text.lines[index] = f"DIEAREA ( {match.group(1)} {match.group(2)} ) ( {x1} {match.group(4)} ) ;"
+            text.write(options.output)
+            print(f"bad_inputs: die widened to x = {x1}")
+            return
+    raise SystemExit("bad_inputs: no DIEAREA")
+
+
 def supply_layer(options):
     # One TopMetal1 supply strap drawn on Metal3 instead
     text = DefText(options.input)
@@ -312,7 +326,7 @@ def gds_topmetal2(options):
 
 
 KINDS = {"hold-area": hold_area, "hold-sram": hold_sram, "half-rows": half_rows, "pin-edge": pin_edge,
-         "supply-layer": supply_layer, "late-clocks": late_clocks, "truncated": truncated,
+         "die-wide": die_wide, "supply-layer": supply_layer, "late-clocks": late_clocks, "truncated": truncated,
          "netlist-cell": netlist_cell, "gds-cell": gds_cell, "gds-topmetal2": gds_topmetal2}
 
 

@@ -143,6 +143,16 @@ run floorplan-pin-edge env DEF="$work/pin_edge.def" NETLIST=$BUILD/synth/acq.v R
 run outline-pin-edge $PYTHON checks/outline.py --def "$work/pin_edge.def" $lefs \
     --floorplan-log "$work/floorplan-pin-edge.log"
 judge outline-pin-edge pin_sides measured
+damage die-wide "$def" "$work/die_wide.def"
+run floorplan-die-wide env DEF="$work/die_wide.def" NETLIST=$BUILD/synth/acq.v RTL_LIST=rtl/files.f \
+    $OPENROAD flow/check_floorplan.tcl
+if [ "$(cat "$work/floorplan-die-wide.status")" -ne 0 ] && grep -q "^FAIL frozen_outline" "$work/floorplan-die-wide.log"; then
+    passed=$((passed + 1))
+    echo "ok      floorplan-die-wide: $(grep '^FAIL frozen_outline' "$work/floorplan-die-wide.log")"
+else
+    failed=$((failed + 1))
+    echo "FAILED  floorplan-die-wide: no FAIL frozen_outline (exit $(cat "$work/floorplan-die-wide.status"))"
+fi
 
 # layers
 damage gds-topmetal2 "$gds" "$work/topmetal2.gds"

@@ -789,7 +789,8 @@ mux, and that decode set the release's setup margin (+0.116 ns at the slow
 corner, from ``index[0]`` through six levels to ``staged[13]``). The counter
 is now one-hot (``select``, one bit a word, all low when no word is left to
 stage), so each bit of the staged word is an AND-OR of the fields that can
-reach it, two or three levels deep. The packet and its timing at the port
+reach it. Up to 20 fields reach the low bits, and without four-input cells
+that takes four or five levels, against six levels and a decode before. The packet and its timing at the port
 are unchanged.
 
 Top level
@@ -965,6 +966,12 @@ width comes from the area. For another lane count the least width is
 leave 40 um of rows between the keep-outs for the buffers of the links that
 cross there. The clock tree, repair and hold cells then add about 0.24 mm2,
 which brings the routed block to 66% (cells and macros over the core).
+
+From release 1.1 on, the floorplan no longer derives the outline from the
+netlist. It takes the die from release 1.0.1's held pin list and the core
+from the die less the margins, so the outline and the pins stay as released.
+The gated RTL of release 1.1 synthesizes to fewer cells, which puts the core
+at 61.4%.
 
 .. list-table::
    :header-rows: 1

@@ -106,9 +106,36 @@ set width_min [expr {$west_end_min + ($columns - 1) * ($bank_width + $gap_min) +
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set at_width_min [expr {$core_width < $width_min + 1.0}]
 check utilization \
-  [expr {$utilization <= $utilization_target + 0.005 && ($at_width_min || $utilization >= $utilization_target - 0.005)}] \
-  [format "%.1f%% of the core (scan cells %.0f um2, macros %.0f um2)%s" [expr {100 * $utilization}] \
-    $cell_area $macro_area [expr {$at_width_min ? ", core at its least width" : ""}]]
+  [expr {$utilization <= $utilization_target + 0.005}] \
+  [format "%.1f%% of the core, at most %.1f%% (scan cells %.0f um2, macros %.0f um2)%s" [expr {100 * $utilization}] \
+    [expr {100 * $utilization_target + 0.5}] $cell_area $macro_area [expr {$at_width_min ? ", core at its least width" : ""}]]
+
+# The outline was frozen at 62% of the design at RTL freeze, and the chip has release 1.0.1's
+# abstract, so the die must equal the one of the held pin list, whatever the present netlist's area.
+set pin_list [file join [file dirname [info script]] pins_release_1_0_1.txt]
+set frozen_die {}
+if {[file readable $pin_list]} {
+  set list_file [open $pin_list]
+  foreach line [split [read $list_file] "\n"] {
+    if {[lindex $line 0] eq "units"} {
+      set list_units [lindex $line 1]
+    } elseif {[lindex $line 0] eq "die"} {
+      set frozen_die [lrange $line 1 end]
+    }
+  }
+  close $list_file
+}
+if {[llength $frozen_die] == 4} {
+  set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  set scaled {}
+  foreach value $frozen_die {
+    lappend scaled [expr {int(round(double($value) * $dbu / $list_units))}]
+  }
+  check frozen_outline [expr {$die_box eq $scaled}] \
+    [format "die %s against the frozen %s (database units)" $die_box $scaled]
+} else {
+  check frozen_outline 0 "no die read from $pin_list"
+}
 
 set placed_area 0.0
 foreach inst [$block getInsts] {

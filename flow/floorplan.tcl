@@ -89,23 +89,41 @@ set width_min [expr {$west_end + ($columns - 1) * ($bank_width + $gap_min) + $ba
 
 set placed_area [expr {$cell_area + $macro_area}]
 set core_area [expr {$placed_area / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set width_rule "from area"
-if {$core_width < $width_min} {
-  set core_width $width_min
-  set width_rule "widened to the least width"
+set width_rule "frozen"
+
+# The outline was frozen at RTL freeze (62% of that design at 3.5:1), and the chip has release
+# 1.0.1's abstract, so the die is taken from the held pin list and the core from the die, whatever
+# the area of the present netlist.
+set pin_list [file join [file dirname [info script]] pins_release_1_0_1.txt]
+set list_file [open $pin_list]
+set frozen_die {}
+foreach line [split [read $list_file] "\n"] {
+  if {[lindex $line 0] eq "units"} {
+    set list_units [lindex $line 1]
+  } elseif {[lindex $line 0] eq "die"} {
+    set frozen_die [lrange $line 1 end]
+  }
 }
-set core_height [expr {$core_width / $aspect}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+close $list_file
+if {[llength $frozen_die] != 4} {
+  error "no die in $pin_list"
+}
+set die_width [expr {double([lindex $frozen_die 2] - [lindex $frozen_die 0]) / $list_units}]
+set die_height [expr {double([lindex $frozen_die 3] - [lindex $frozen_die 1]) / $list_units}]
 
 # Die margin
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set sites [expr {int(round(($die_width - 2 * $margin_x) / $site_width))}]
+set rows [expr {int(round(($die_height - 2 * $margin_y) / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+if {abs($core_width + 2 * $margin_x - $die_width) > 0.001 || abs($core_height + 2 * $margin_y - $die_height) > 0.001} {
+  error "die $die_width x $die_height um is not a whole core of sites and rows inside the margins"
+}
+if {$core_width < $width_min} {
+  error [format "frozen core %.2f um is narrower than the least width %.2f um" $core_width $width_min]
+}
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -145,6 +145,32 @@ buffer_ports -inputs -outputs
 # is complete
 global_placement -incremental -timing_driven -density $density
 
+# Clock gates at the centre of their registers
+# The tree builder hangs a gate's registers in clusters below it, so a gate at the middle of its
+# group gives the shortest subtree and the least early clock at the gate, which its enable must meet.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set x_sum 0.0
+  set y_sum 0.0
+  set sinks 0
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  if {$sinks == 0} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x_sum / $sinks - [$master getWidth] / 2)}] \
+    [expr {int($y_sum / $sinks - [$master getHeight] / 2)}]
+  incr moved_gates
+}
+puts "Clock gates moved to the centre of their registers: $moved_gates"
+
 # Reset trees, then electrical repair and legal places
 source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
