@@ -126,16 +126,35 @@ ci-own:
 	$(call ci_step,$(MAKE) -j1 mutant-proofs,mutant-proofs,own)
 	$(call ci_step,$(MAKE) -j1 mutant-proofs-test,mutant-proofs-test,own)
 
+# The layout part overlaps what need not wait. The placed-layout checks run beside the tree and the
+# routing, and once the layout is final the sign-off's layout checks, on CI_LAYOUT_CORES, run
+# beside the netlist checks and the hand-off. The own layout checks read the sign-off's parasitics,
+# so they follow it.
+CI_LAYOUT_CORES ?= 6
+
+.PHONY: ci-layout-route ci-layout-placed ci-layout-signoff ci-layout-netlist
+
 ci-layout:
 	$(call ci_step,$(MAKE) -j1 synth,synth,layout)
+	$(call ci_step,$(MAKE) -j1 place,place,layout)
+	$(call ci_step,$(MAKE) -j2 --output-sync=target ci-layout-route ci-layout-placed,route beside the placed checks,layout)
+	$(call ci_step,$(MAKE) -j2 --output-sync=target ci-layout-signoff ci-layout-netlist,final checks,layout)
+
+ci-layout-route:
 	$(call ci_step,$(MAKE) -j1 final gds,final gds,layout)
+
+ci-layout-placed:
 	$(call ci_step,$(MAKE) -j1 check-floorplan,check-floorplan,layout)
 	$(call ci_step,$(MAKE) -j1 early,early,layout)
-	$(call ci_step,$(SIGNOFF) run signoff/acq.toml --only $(CI_LAYOUT_CHECKS) --out build/signoff/ci_layout,\
-	  signoff $(CI_LAYOUT_CHECKS),layout)
+
+ci-layout-signoff:
+	$(call ci_step,$(SIGNOFF) run signoff/acq.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
+	  --out build/signoff/ci_layout,signoff $(CI_LAYOUT_CHECKS),layout)
+	$(call ci_step,$(MAKE) -j1 own-checks SIGNOFF_OUT=build/signoff/ci_layout,own-checks,layout)
+
+ci-layout-netlist:
 	$(call ci_step,$(MAKE) -j1 equiv-final,equiv-final,layout)
 	$(call ci_step,$(MAKE) -j1 scan-flush,scan-flush,layout)
-	$(call ci_step,$(MAKE) -j1 own-checks SIGNOFF_OUT=build/signoff/ci_layout,own-checks,layout)
 	$(call ci_step,$(MAKE) -j1 handoff,handoff,layout)
 	$(call ci_step,$(MAKE) -j1 check-views,check-views,layout)
 	$(call ci_step,$(MAKE) -j1 picture,picture,layout)
