@@ -125,6 +125,8 @@ ci-own:
 	$(call ci_step,$(MAKE) -j1 xcheck-test,xcheck-test,own)
 	$(call ci_step,$(MAKE) -j1 mutant-proofs,mutant-proofs,own)
 	$(call ci_step,$(MAKE) -j1 mutant-proofs-test,mutant-proofs-test,own)
+	$(call ci_step,$(MAKE) -j1 gate-checks,gate-checks,own)
+	$(call ci_step,$(MAKE) -j1 gate-checks-test,gate-checks-test,own)
 
 # The layout part overlaps what need not wait. The placed-layout checks run beside the tree and the
 # routing, and once the layout is final the sign-off's layout checks, on CI_LAYOUT_CORES, run
@@ -164,7 +166,7 @@ ci-layout-netlist:
 # bench go beside the sign-off. Every step runs, and the target fails if any did.
 OWN_CHECKS = xcheck xcheck-test audit-test check-floorplan scan-flush scan-flush-test \
   equiv-final equiv-final-test own-checks own-checks-test check-views mutant-proofs mutant-proofs-test \
-  reset-report
+  gate-checks gate-checks-test reset-report
 LONG_CHECKS = bench-saturation bench-saturation-test
 LONG_LOGS = $(ACQ_BUILD)/reports/long_checks
 

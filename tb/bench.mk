@@ -8,7 +8,7 @@ BENCH_MODELS := $(BENCH_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                 $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 tb/sim_clock_gate.sv
 BENCH_SOURCES := $(shell sed -e 's/\#.*//' rtl/files.f) \
-                 tb/acq_tb_pkg.sv tb/acq_tb_if.sv tb/acq_tb.sv tb/acq_sums_check.sv
+                 tb/acq_tb_pkg.sv tb/acq_tb_if.sv tb/acq_tb.sv tb/acq_gate_checks.sv tb/acq_sums_check.sv
 BENCH_PERIOD_NS ?= 7.692
 
 .PHONY: bench-saturation bench-saturation-test
@@ -98,7 +98,7 @@ PROOF_BAD_DIR ?= build/proofs_bad
 
 mutant-proofs-test:
 	$(call proof_sources,$(PROOF_BAD_DIR))
-	sed -i "s/      sample_count <= 6'd1;/      sample_count <= sample_count + 6'd1;/" $(PROOF_BAD_DIR)/src/acq_lane_count.sv
+	sed -i "s/    sample_count <= state == STATE_ARMED ? 6'd1 : sample_count + 6'd1;/    sample_count <= sample_count + 6'd1;/" $(PROOF_BAD_DIR)/src/acq_lane_count.sv
 	sed -i 's/            blk_dump <= blk_flags_in\[1\];/            blk_dump <= blk_flags_in[0];/' $(PROOF_BAD_DIR)/src/acq_smp_front_dump.sv
 	sed -i 's/(state == STATE_ARMED && st_first)/(state == STATE_ARMED)/' $(PROOF_BAD_DIR)/src/acq_lane.sv
 	sed -i 's/parameter int LANE = 11/parameter int LANE = 10/' $(PROOF_BAD_DIR)/src/phase_select_top.sv
@@ -112,3 +112,53 @@ mutant-proofs-test:
 	done
 	for task in $(PROOF_TASKS); do grep -q "DONE (FAIL, rc=2)" $(PROOF_BAD_DIR)/$$task.log || { echo "FAILED: proof $$task did not fail"; exit 1; }; done
 	@echo "every proof fails on its damaged copy, as it must"
+
+# Clock gate checks on one short run. gate-checks takes the current RTL and passes on BENCH PASS
+# with no failed assertion. gate-checks-test takes the RTL of release 1.0.1, which clocks the adder
+# tree and E2 to E4 on every cycle (commit 41621f1, by its full hash, since a clone may lack the
+# tag), and passes only if the checks of those groups fail there.
+GATE_DIR ?= build/gate_checks
+GATE_RELEASE ?= 41621f1251d7f56747685dcc8d6fa99aa5d0f8eb
+GATE_RUN ?= +test=workload
+GATE_JOBS ?= 3
+GATE_BENCH := tb/acq_tb_pkg.sv tb/acq_tb_if.sv tb/acq_tb.sv tb/acq_gate_checks.sv
+GATE_RELEASE_LABELS := gate_tree_first gate_tree_second gate_tree_negative gate_correlation gate_correlation_held \
+                       gate_coherent_e3 gate_magnitude_e4
+
+.PHONY: gate-checks gate-checks-test
+
+# Build in $(1) from the RTL list $(2), with the defines $(3), and run, keeping the first failure
+# of each assertion. The error limit lets the run go on past the first failure, so that every
+# check that fails is listed.
+define gate_run
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(3) \
+	  --top-module acq_tb -Itb $(BENCH_MODELS) $(2) $(GATE_BENCH) \
+	  --Mdir $(1)/obj -o bench -j $(GATE_JOBS) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	$(1)/obj/bench $(GATE_RUN) +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+1000000000 2>&1 \
+	  | awk '/Assertion failed in/ { match($$0, /Assertion failed in [^:]*/); name = substr($$0, RSTART + 20, RLENGTH - 20); if (count[name]++) next } { print }' \
+	  > $(1)/run.log || true
+	grep -o "Assertion failed in [^:]*" $(1)/run.log | sed 's/.*\.//' | sort | uniq -c \
+	  | awk '{ print "fired: " $$2 " (" $$1 " instances)" }' | tee $(1)/fired.txt
+	grep -E "^ERROR|^BENCH" $(1)/run.log | head -10
+endef
+
+gate-checks:
+	$(call gate_run,$(GATE_DIR)/current,$(shell sed -e 's/\#.*//' rtl/files.f))
+	grep -q "^BENCH PASS" $(GATE_DIR)/current/run.log
+	! grep -q "Assertion failed" $(GATE_DIR)/current/run.log
+
+gate-checks-test:
+	rm -rf $(GATE_DIR)/release
+	mkdir -p $(GATE_DIR)/release/rtl
+	git show $(GATE_RELEASE):rtl/files.f > $(GATE_DIR)/release/files.f
+	sed -e 's/\#.*//' $(GATE_DIR)/release/files.f | grep -v '^ *$$' > $(GATE_DIR)/release/files.txt
+	for file in $$(cat $(GATE_DIR)/release/files.txt); do \
+	  git show $(GATE_RELEASE):$$file > $(GATE_DIR)/release/rtl/$$(basename $$file) || exit 1; \
+	done
+	$(call gate_run,$(GATE_DIR)/release,$$(sed 's|^rtl/|$(GATE_DIR)/release/rtl/|' $(GATE_DIR)/release/files.txt),-DACQ_SORTER_LIST_ARRAY)
+	for label in $(GATE_RELEASE_LABELS); do \
+	  grep -q " $$label " $(GATE_DIR)/release/fired.txt || { echo "FAILED: $$label did not fire"; exit 1; }; \
+	done
+	@echo "the gate checks fail on release $(GATE_RELEASE), as they must"
