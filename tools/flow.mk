@@ -125,8 +125,9 @@ reset-report: $(ACQ_BUILD)/6_final.odb flow/reset_report.tcl
 # Power of the final layout by unit, lane register group, bank and class, on the activity and the
 # typical parasitics of the sign-off's power check of the same layout, which runs first:
 #   signoff run signoff/acq.toml --only power --out build/signoff/power_breakdown
-# The lanes' enable rates come from an RTL run of the workload over the same window, with
-# tb/enable_counts.sv bound into every lane, in the same simulator and with the same seed.
+# The enable rates come from an RTL run of the workload over the same window, with
+# tb/enable_counts.sv bound into the lanes, the sorter, the report and the gated stages, in the same
+# simulator and with the same seed.
 POWER_DIR ?= $(dir $(ACQ_BUILD))power
 POWER_SIGNOFF ?= build/signoff/power_breakdown
 POWER_THREADS := 3
