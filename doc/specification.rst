@@ -721,7 +721,7 @@ are the lane's control (``state``, ``sweep_count``, ``stage_valid``,
 (``s1_valid``, ``s1_last``, ``s2_valid``), the bank's enables, which must
 fall again after each access, the two prefetch flags and ``ack_tag`` and
 ``stale``, which load under several conditions with a hold in between, and
-the mode bits, about 55 registers a lane.
+the mode bits, 36 registers a lane by the layout's count.
 
 Between loads E2 to E5 and the adder tree now keep old values where they used
 to take new ones. Nothing reads them then: E3 reads ``word_read`` and the held

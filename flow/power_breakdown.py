@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of the routed acq by unit, lane register group, bank and class, with the lanes' enable rates."""
+"""Power of the routed acq by unit, register group, bank and class, with the enable rates of the groups."""
 
 import argparse
 import collections
@@ -7,51 +7,104 @@ import csv
 import re
 import sys
 
-# Lane register groups of acq_lane, by register or clock gate name
+# Lane register groups of acq_lane: clocking without gates, each register or clock gate with the
+# count of the gate that the plan puts in front of it (None for the free clock), and the condition
+# under which the loaded value is used where it differs from the load
 LANE_GROUPS = [
-    ("wiped samples", "gated", ["wiped_i", "wiped_q", "u_wiped_gate"]),
-    ("adder tree", "every cycle", ["group_sum", "part_sum", "negative_sum"]),
-    ("correlation", "every cycle", ["corr", "corr_negated", "corr_held", "corr_negated_held"]),
-    ("bank read register, E2", "every cycle", ["word_read"]),
-    ("coherent sums, E3", "every cycle", ["e3_i", "e3_q", "e3_abs_i", "e3_abs_q", "e3_n"]),
-    ("magnitude and sums, E4", "every cycle", ["e4_i", "e4_q", "e4_magnitude", "e4_n"]),
-    ("bank write data, E5", "enable mux", ["bank_din"]),
+    ("wiped samples", "enable mux", {"wiped_i": "wiped_gate", "wiped_q": "wiped_gate"}, None),
+    ("adder tree", "every cycle",
+     {"group_sum": "tree_first_gate", "part_sum": "tree_second_gate", "negative_sum": "negative_gate"}, "tree_busy"),
+    ("correlation", "every cycle",
+     {"corr": "corr_gate", "corr_negated": "corr_gate", "corr_held": "held_gate", "corr_negated_held": "held_gate"},
+     "tree_busy"),
+    ("bank read register, E2", "every cycle", {"word_read": "e2_gate"}, "read_data_valid"),
+    ("coherent sums, E3", "every cycle",
+     {name: "e3_gate" for name in ("e3_i", "e3_q", "e3_abs_i", "e3_abs_q", "e3_n")}, "e3_valid"),
+    ("magnitude and sums, E4", "every cycle",
+     {name: "e4_gate" for name in ("e4_i", "e4_q", "e4_magnitude", "e4_n")}, "e4_valid"),
+    ("bank write data, E5", "enable mux", {"bank_din": "e5_gate"}, None),
     ("bank address and controls", "enable mux",
-     ["bank_addr", "bank_men", "bank_ren", "bank_wen", "read_hyp", "write_hyp"]),
-    ("carrier NCO", "enable mux", ["carrier_low", "carrier_high", "carrier_carry"]),
+     {"bank_addr": "address_gate", "read_hyp": "read_count_gate", "write_hyp": "write_count_gate",
+      "bank_men": None, "bank_ren": None, "bank_wen": None}, None),
+    ("carrier NCO", "enable mux",
+     {"carrier_low": "carrier_low_gate", "carrier_carry": "carrier_low_gate", "carrier_high": "carrier_high_gate"},
+     None),
     ("sample intake and block sums", "enable mux",
-     ["s1_i", "s1_q", "s1_valid", "s1_last", "s2_valid", "block_sum_i", "block_sum_q", "sample_count",
-      "block_first", "block_dump", "block_final"]),
-    ("code window", "gated", ["window", "u_window_gate"]),
-    ("code words", "enable mux", ["word_now", "word_next", "now_valid", "next_valid"]),
+     {"s1_i": "intake_gate", "s1_q": "intake_gate", "sample_count": "intake_gate",
+      "block_first": "block_gate", "block_dump": "block_gate", "block_final": "block_gate",
+      "block_sum_i": "block_sum_gate", "block_sum_q": "block_sum_gate",
+      "s1_valid": None, "s1_last": None, "s2_valid": None}, None),
+    ("code window", "enable mux", {"window": "window_gate"}, None),
+    ("code words", "enable mux",
+     {"word_now": "word_now_gate", "word_next": "word_next_gate", "now_valid": None, "next_valid": None}, None),
     ("code pointer and requests", "enable mux",
-     ["chip", "sub", "fill_count", "fetch_addr", "rq_addr", "rq_tag", "ack_tag", "stale"]),
-    ("block phase", "enable mux", ["block_phase", "phase_excess", "compared"]),
-    ("configuration", "gated", ["freq", "start_phase", "u_freq_gate", "u_phase_gate", "beidou", "galileo"]),
-    ("lane control", "every cycle", ["state", "sweep_count", "stage_valid", "ready", "sat", "nc_valid"]),
-    ("bank", "macro", ["u_bank"]),
+     {"chip": "chip_gate", "sub": "sub_gate", "fill_count": "fill_gate", "fetch_addr": "fetch_gate",
+      "rq_addr": "request_gate", "rq_tag": "request_gate", "ack_tag": None, "stale": None}, None),
+    ("block phase", "enable mux",
+     {"block_phase": "block_phase_gate", "phase_excess": "excess_gate", "compared": None}, None),
+    ("configuration", "enable mux",
+     {"freq": "freq_gate", "start_phase": "phase_gate", "beidou": None, "galileo": None}, None),
+    ("lane control", "every cycle",
+     {name: None for name in ("state", "sweep_count", "stage_valid", "ready", "sat", "nc_valid")}, "sweep"),
+    ("bank", "macro", {"u_bank": None}, None),
 ]
-GROUP_OF = {name: group for group, _, names in LANE_GROUPS for name in names}
+LANE_PLACES = {name: (group, gate) for group, _, registers, _ in LANE_GROUPS for name, gate in registers.items()}
+LANE_PLACES.update({"u_" + gate: (group, None) for group, _, registers, _ in LANE_GROUPS
+                    for gate in registers.values() if gate is not None})
 
-# Load enable and the condition under which the loaded value is used, as tb/enable_counts.sv names them
-GROUP_ENABLES = {
-    "wiped samples": ("wiped_gate", "wiped_gate"),
-    "adder tree": (None, "tree_busy"),
-    "correlation": (None, "tree_busy"),
-    "bank read register, E2": (None, "read_data_valid"),
-    "coherent sums, E3": (None, "e3_valid"),
-    "magnitude and sums, E4": (None, "e4_valid"),
-    "bank write data, E5": ("bank_din_load", "bank_din_load"),
-    "bank address and controls": ("bank_addr_load", "bank_addr_load"),
-    "carrier NCO": ("carrier_low_load", "carrier_low_load"),
-    "sample intake and block sums": ("block_sum_load", "block_sum_load"),
-    "code window": ("window_gate", "window_gate"),
-    "code words": ("code_word_load", "code_word_load"),
-    "code pointer and requests": ("code_pointer_load", "code_pointer_load"),
-    "block phase": ("block_phase_load", "block_phase_load"),
-    "configuration": ("freq_gate", "freq_gate"),
-    "lane control": (None, "sweep"),
+# Sorter and report, by register or clock gate name. The lane lists are counted by lane.
+SORTER_GROUPS = [
+    ("lane lists", "enable mux"),
+    ("peak list", "enable mux"),
+    ("noise sum", "every cycle"),
+    ("merge control", "enable mux"),
+    ("report output", "enable mux"),
+    ("report word select", "enable mux"),
+]
+SORTER_PLACES = {
+    "list_value": ("lane lists", "list_gate"), "list_hyp": ("lane lists", "list_gate"),
+    "list_valid": ("lane lists", "list_gate"), "u_list_gate": ("lane lists", None),
+    "top_value": ("peak list", "peak_gate"), "top_lane": ("peak list", "peak_gate"),
+    "top_hyp": ("peak list", "peak_gate"), "top_valid": ("peak list", "peak_gate"), "u_peak_gate": ("peak list", None),
+    "triple_sum": ("noise sum", "noise_gate"), "round_sum": ("noise sum", "noise_gate"),
+    "noise_carry": ("noise sum", "noise_gate"), "noise": ("noise sum", "noise_gate"),
+    "noise_busy": ("noise sum", None), "u_noise_gate": ("noise sum", None),
+    "draining": ("merge control", None), "drain_entry": ("merge control", None),
+    "drain_lane": ("merge control", None), "done": ("merge control", None),
 }
+REPORT_PLACES = {
+    "staged": ("report output", "output_gate"), "staged_valid": ("report output", "output_gate"),
+    "pk_valid": ("report output", "output_gate"), "pk_data": ("report output", "output_gate"),
+    "header": ("report output", None), "done": ("report output", None), "u_output_gate": ("report output", None),
+    "select": ("report word select", "select_gate"), "index": ("report word select", "select_gate"),
+    "u_select_gate": ("report word select", None),
+}
+SORTER_NAME = re.compile(r"^u_sorter\.(?:g_list\[(\d+)\]\.)?([A-Za-z_][A-Za-z0-9_]*)(?:\[(\d+)\])?")
+REPORT_NAME = re.compile(r"^u_report\.([A-Za-z_][A-Za-z0-9_]*)")
+
+# Broadcast stages and the rest of the top level. A gated stage is counted by its path. Release
+# 1.0.1 kept the valid bits in the stages' top bits, which go with the free bits here.
+TOP_GROUPS = [
+    ("sample stream stages", "every cycle"),
+    ("code word stages", "every cycle"),
+    ("configuration stages", "every cycle"),
+    ("final sum stages", "every cycle"),
+    ("code request stages", "every cycle"),
+    ("free bits (valid, control, ready, saturation)", "every cycle"),
+    ("reset synchronizers and flags", "every cycle"),
+]
+FREE_BITS = TOP_GROUPS[5][0]
+STAGE_KINDS = {"stream": ("sample stream stages", 12), "code": ("code word stages", 21),
+               "config": ("configuration stages", 37), "result": ("final sum stages", 33),
+               "request": ("code request stages", None)}
+GATED_STAGE = re.compile(r"^((?:g_column\[\d+\]\.g_band\[\d+\]|g_lane_path\[\d+\]\.g_(?:east|west)\[\d+\])"
+                         r"\.u_(stream|code|config|result|request)_stage)\.(?:q(?:\[(\d+)\])?|u_stage_gate\.)")
+FREE_STAGE = re.compile(r"^(g_column\[\d+\]\.(g_band\[\d+\]\.u_(stream_valid|code_valid|config_valid|control)|u_ready)"
+                        r"|g_lane_path\[\d+\]\.g_east\[\d+\]\.u_result_flag|u_sat)_stage\.")
+RESET_NAME = re.compile(r"^u_(core|smp|ring)_reset\.|^u_(core_smp|core_ring|ring_core|ring_smp)_flag\.")
+
+# Load of a group on the free clock that has a load condition
+FREE_LOADS = {("sorter", "merge control"): (("sorter", 0), "merge_load")}
 
 UNITS = [
     ("lanes", "lanes (12, logic and banks)"),
@@ -67,17 +120,16 @@ UNITS = [
     ("scan", "scan (scan enable and chain buffers)"),
     ("unattributed", "unattributed"),
 ]
+GROUPED_UNITS = {"lanes": [(group, clocking) for group, clocking, _, _ in LANE_GROUPS],
+                 "sorter": SORTER_GROUPS, "top": TOP_GROUPS}
 UNIT_PREFIXES = [
-    ("u_smp_front.", "smp_front"), ("u_code_feed.", "code_feed"), ("u_sorter.", "sorter"), ("u_report.", "sorter"),
-    ("u_ring_node.", "ring_node"), ("u_cfg.", "cfg_seq"), ("u_seq.", "cfg_seq"),
-    ("g_column[", "top"), ("g_lane_path[", "top"), ("u_sat_stage.", "top"),
-    ("u_core_reset.", "top"), ("u_smp_reset.", "top"), ("u_ring_reset.", "top"),
-    ("u_core_smp_flag.", "top"), ("u_core_ring_flag.", "top"), ("u_ring_core_flag.", "top"),
-    ("u_ring_smp_flag.", "top"),
+    ("u_smp_front.", "smp_front"), ("u_code_feed.", "code_feed"), ("u_ring_node.", "ring_node"),
+    ("u_cfg.", "cfg_seq"), ("u_seq.", "cfg_seq"),
 ]
+TOP_PREFIXES = ("g_column[", "g_lane_path[", "u_sat_stage.")
 # Cells that the layout adds, by name
 INSERTED_KINDS = [
-    (re.compile(r"^(clkbuf_|clock_tap_|clock_buffer_)"), "clock_tree", "clock tree"),
+    (re.compile(r"^(clkbuf_|clock_tap_|clock_relay_|clock_buffer_)"), "clock_tree", "clock tree"),
     (re.compile(r"^reset_u_"), "reset_tree", "reset tree"),
     (re.compile(r"^scan_out_buffer"), "scan", "scan port buffer"),
     (re.compile(r"^(rebuffer|fanout|load_slew|max_cap)\d"), "inserted", "repair buffer"),
@@ -87,9 +139,11 @@ INSERTED_KINDS = [
 ]
 SYNTHESIZED = re.compile(r"^(_\d+_|remap\d+)$")
 LANE_NAME = re.compile(r"^g_column\[\d+\]\.g_lane\[(\d+)\]\.u_lane\.([A-Za-z_][A-Za-z0-9_]*)(\.u_sram(_\d+)?)?")
+CLOCK_GATE_CELL = "sg13g2_slgcp"
+CLOCK_PATH_CELL = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_")
 
 PORT_OWNERS = [
-    (re.compile(r"^pk_"), ("sorter", None, None)),
+    (re.compile(r"^pk_"), ("sorter", None, "report output")),
     (re.compile(r"^ring_(in|out)"), ("ring_node", None, None)),
     (re.compile(r"^smp_(valid|i|q)"), ("smp_front", None, None)),
     (re.compile(r"^(scan_|test_mode)"), ("scan", None, None)),
@@ -151,6 +205,7 @@ def read_reference(path):
 def read_nets(path):
     loads_of = collections.defaultdict(list)
     drivers_of = collections.defaultdict(list)
+    driver_of_pin = {}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
@@ -164,7 +219,9 @@ def read_nets(path):
             for load in loads:
                 if "/" in load:
                     drivers_of[load.rsplit("/", 1)[0]].extend(drivers)
-    return loads_of, drivers_of
+                    if len(drivers) == 1:
+                        driver_of_pin[load] = drivers[0]
+    return loads_of, drivers_of, driver_of_pin
 
 
 def read_tool_groups(path):
@@ -195,23 +252,42 @@ def read_figures(path):
 
 
 def read_enables(path):
+    """Cycles and cycles high of each count, by scope (lane, sorter, report, stage) and index."""
     counts = collections.defaultdict(dict)
-    cycles = {}
     with open(path) as file:
         text = file.read()
     if "BENCH PASS" not in text:
         fail(f"{path}: the workload run did not pass")
-    for match in re.finditer(r"^ENABLE lane (\d+) cycles (\d+) (\S+) (\d+)$", text, re.M):
-        lane = int(match.group(1))
-        cycles[lane] = int(match.group(2))
-        counts[lane][match.group(3)] = int(match.group(4))
-    if len(counts) != 12:
-        fail(f"{path}: enable counts of {len(counts)} lanes, expected 12")
-    return counts, cycles
+    for match in re.finditer(r"^ENABLE (\w+) (\d+) cycles (\d+) (\S+) (\d+)$", text, re.M):
+        scope, index, cycles, name, high = match.groups()
+        if scope == "stage":
+            stage = re.match(r"^\w+\.dut\.(.+)\.u_enable_count$", name)
+            if not stage:
+                fail(f"{path}: stage count {name} not understood")
+            name = stage.group(1)
+        counts[(scope, int(index))][name] = (int(cycles), int(high))
+    lanes = sorted(index for scope, index in counts if scope == "lane")
+    if lanes != list(range(12)):
+        fail(f"{path}: enable counts of lanes {lanes}, expected 0 to 11")
+    for scope in ("sorter", "report", "stage"):
+        if (scope, 0) not in counts:
+            fail(f"{path}: no {scope} counts")
+    return counts
 
 
-def read_duties(path, pins):
-    duties = {}
+def rate(counts, key):
+    scope, name = key
+    if name not in counts.get(scope, {}):
+        fail(f"no count {name} for {scope[0]} {scope[1]}")
+    cycles, high = counts[scope][name]
+    if cycles == 0:
+        fail(f"count {name} for {scope[0]} {scope[1]} has no cycles")
+    return high / cycles
+
+
+def read_activity(path, pins):
+    """Toggle density and share of time high of the given pins."""
+    activity = {}
     pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
     with open(path) as file:
         for line in file:
@@ -219,25 +295,120 @@ def read_duties(path, pins):
             if match:
                 name = re.sub(r"\\(.)", r"\1", match.group(1))
                 if name in pins:
-                    duties[name] = float(match.group(3))
-    missing = pins - set(duties)
+                    activity[name] = (float(match.group(2)), float(match.group(3)))
+    missing = pins - set(activity)
     if missing:
         fail(f"{path}: no activity for {sorted(missing)[:3]}")
-    return duties
+    return activity
+
+
+def place(name):
+    """Unit, lane and group of an instance that keeps its RTL name, and the count of the clock gate
+    that the plan puts in front of it (None on the free clock). (None, None) for other names."""
+    match = LANE_NAME.match(name)
+    if match:
+        lane = int(match.group(1))
+        if match.group(2) not in LANE_PLACES:
+            fail(f"lane instance {name} is in no group")
+        group, gate = LANE_PLACES[match.group(2)]
+        return ("lanes", lane, group), ((("lane", lane), gate) if gate else None)
+    match = SORTER_NAME.match(name)
+    if match:
+        list_lane, base, first_index = match.groups()
+        if base not in SORTER_PLACES:
+            fail(f"sorter instance {name} is in no group")
+        group, gate = SORTER_PLACES[base]
+        if gate == "list_gate":
+            lane = list_lane if list_lane is not None else first_index
+            if lane is None:
+                fail(f"lane list register {name} has no lane")
+            return ("sorter", None, group), (("sorter", int(lane)), gate)
+        return ("sorter", None, group), ((("sorter", 0), gate) if gate else None)
+    match = REPORT_NAME.match(name)
+    if match:
+        if match.group(1) not in REPORT_PLACES:
+            fail(f"report instance {name} is in no group")
+        group, gate = REPORT_PLACES[match.group(1)]
+        return ("sorter", None, group), ((("report", 0), gate) if gate else None)
+    for prefix, unit in UNIT_PREFIXES:
+        if name.startswith(prefix):
+            return (unit, None, None), None
+    match = GATED_STAGE.match(name)
+    if match:
+        path, kind, bit = match.groups()
+        group, valid_bit = STAGE_KINDS[kind]
+        if match.group(0).endswith("u_stage_gate."):
+            return ("top", None, group), None
+        if bit is not None and valid_bit is not None and int(bit) >= valid_bit:
+            return ("top", None, FREE_BITS), None
+        return ("top", None, group), (("stage", 0), path)
+    if FREE_STAGE.match(name):
+        return ("top", None, FREE_BITS), None
+    if RESET_NAME.match(name):
+        return ("top", None, "reset synchronizers and flags"), None
+    if name.startswith(TOP_PREFIXES):
+        fail(f"top-level instance {name} is in no group")
+    return None, None
 
 
 def named_owner(name):
-    """Unit, lane and group of an instance that keeps its RTL name, else None."""
+    return place(name)[0]
+
+
+def gate_count(name):
+    """Count of a clock gate instance of the layout, None for a gate that no count covers."""
+    match = re.match(r"^(.*)\.u_cell$", name)
+    if not match:
+        return None
+    path = match.group(1)
     match = LANE_NAME.match(name)
+    if match and match.group(2).startswith("u_") and match.group(2).endswith("_gate"):
+        return ("lane", int(match.group(1))), match.group(2)[2:]
+    match = re.match(r"^u_sorter\.g_list\[(\d+)\]\.u_list_gate$", path)
     if match:
-        base = match.group(2)
-        if base not in GROUP_OF:
-            fail(f"lane register {name} is in no group")
-        return ("lanes", int(match.group(1)), GROUP_OF[base])
-    for prefix, unit in UNIT_PREFIXES:
-        if name.startswith(prefix):
-            return (unit, None, None)
+        return ("sorter", int(match.group(1))), "list_gate"
+    match = re.match(r"^u_(sorter|report)\.u_(\w+_gate)$", path)
+    if match:
+        return (match.group(1), 0), match.group(2)
+    match = re.match(r"^(.+)\.u_stage_gate$", path)
+    if match:
+        return ("stage", 0), match.group(1)
     return None
+
+
+class ClockTrace:
+    """Clock gate, if any, that drives a clock pin through the tree's buffers."""
+
+    def __init__(self, instances, driver_of_pin):
+        self.instances = instances
+        self.driver_of_pin = driver_of_pin
+        self.memo = {}
+
+    def source(self, pin):
+        path = []
+        while pin not in self.memo:
+            driver = self.driver_of_pin.get(pin)
+            if driver is None:
+                fail(f"clock pin {pin} has no single driver")
+            path.append(pin)
+            if "/" not in driver:
+                result = None
+                break
+            name = driver.rsplit("/", 1)[0]
+            if name not in self.instances:
+                fail(f"clock of {path[0]} comes from {name}, which has no power")
+            cell = self.instances[name]["cell"]
+            if cell.startswith(CLOCK_GATE_CELL):
+                result = name
+                break
+            if not CLOCK_PATH_CELL.match(cell):
+                fail(f"clock of {path[0]} passes through {name} ({cell})")
+            pin = f"{name}/A"
+        else:
+            result = self.memo[pin]
+        for passed in path:
+            self.memo[passed] = result
+        return result
 
 
 class Attribution:
@@ -314,20 +485,23 @@ class Attribution:
         return self.forward(name) or self.backward(name) or {("unattributed", None, None): 1.0}
 
 
+
+
 def main():
     arguments = parse_arguments()
     instances = read_instances(arguments.instances)
-    loads_of, drivers_of = read_nets(arguments.nets)
+    loads_of, drivers_of, driver_of_pin = read_nets(arguments.nets)
     tool_groups = read_tool_groups(arguments.log)
     reference = read_reference(arguments.reference)
     still = read_reference(arguments.still)
     window = read_figures(arguments.activity_log)
     rtl_window = read_figures(arguments.enables)
-    enables, lane_cycles = read_enables(arguments.enables)
+    counts = read_enables(arguments.enables)
     if [window[key] for key in ("search_start_ns", "search_end_ns")] != \
             [rtl_window[key] for key in ("search_start_ns", "search_end_ns")]:
         fail("the RTL run's window differs from the sign-off's activity run")
     attribution = Attribution(instances, loads_of, drivers_of)
+    trace = ClockTrace(instances, driver_of_pin)
 
     # Unit, lane and group of every instance, as shares
     zero = lambda: [0.0, 0.0, 0.0]
@@ -346,9 +520,20 @@ def main():
     clock_share = collections.defaultdict(float)
     served = collections.defaultdict(float)
     difference_by_cell = collections.defaultdict(float)
-    flops = collections.Counter()
     banks = {}
     code_ram = None
+
+    # Flip-flops of the grouped units: how many, how many behind a gate in this layout, and the
+    # sums of their clocked rates and of their planned gates' rates
+    flops = collections.Counter()
+    gated = collections.Counter()
+    planned = collections.Counter()
+    clocked_sum = collections.defaultdict(float)
+    enable_sum = collections.defaultdict(float)
+    gates = collections.Counter()
+    gate_power = collections.defaultdict(float)
+    gate_reference = collections.defaultdict(float)
+    counted_gates = {}
 
     fill_cells = 0
     for name, instance in instances.items():
@@ -366,7 +551,7 @@ def main():
         by_class_reference[kind] += reference[name]
         difference_by_cell[instance["cell"]] += reference[name] - sum(power)
 
-        owner = named_owner(name)
+        owner, plan_gate = place(name)
         inserted = None
         if owner is None:
             for pattern, unit, label in INSERTED_KINDS:
@@ -395,15 +580,40 @@ def main():
             shares = {owner: 1.0}
         elif owner is not None:
             shares = {owner: 1.0}
+            unit, _, group = owner
             if kind == "sequential":
                 if name not in still:
                     fail(f"flip-flop {name} has no power with its clock still")
                 clock_pins = sum(power) - still[name]
-                by_unit_clock_pins[owner[0]] += clock_pins
-                if owner[0] == "lanes":
-                    flops[owner[2]] += 1
-                    by_group_clock_pins[owner[2]] += clock_pins
-            if kind == "macro" and owner[0] == "lanes":
+                by_unit_clock_pins[unit] += clock_pins
+                by_group_clock_pins[(unit, group)] += clock_pins
+                if unit in GROUPED_UNITS:
+                    # The gate found in the layout must be the plan's, or none where the layout predates it
+                    source = trace.source(f"{name}/CLK")
+                    key = (unit, group)
+                    flops[key] += 1
+                    if source is not None:
+                        found = gate_count(source)
+                        if found is None or found != plan_gate:
+                            fail(f"{name} is clocked by {source}, the plan puts "
+                                 f"{'no gate' if plan_gate is None else plan_gate[1]} before it")
+                        gated[key] += 1
+                        clocked_sum[key] += rate(counts, found)
+                    else:
+                        clocked_sum[key] += 1.0
+                    if plan_gate is not None:
+                        planned[key] += 1
+                        enable_sum[key] += rate(counts, plan_gate)
+            if instance["cell"].startswith(CLOCK_GATE_CELL):
+                gates[(unit, group)] += 1
+                gate_power[(unit, group)] += sum(power)
+                gate_reference[(unit, group)] += reference[name]
+                if unit in GROUPED_UNITS:
+                    found = gate_count(name)
+                    if found is None:
+                        fail(f"clock gate {name} has no enable count")
+                    counted_gates[name] = found
+            if kind == "macro" and unit == "lanes":
                 banks[owner[1]] = (name, power)
             elif kind == "macro":
                 code_ram = (name, power)
@@ -415,14 +625,15 @@ def main():
                 by_unit[unit][index] += power[index] * share
             by_unit_reference[unit] += reference[name] * share
             by_unit_cells[unit] += share
-            if unit == "lanes":
+            if unit in GROUPED_UNITS:
                 slot = kind if kind in ("sequential", "clock", "macro") else "combinational"
-                entry = by_group[group][slot]
+                entry = by_group[(unit, group)][slot]
                 for index in range(3):
                     entry[index] += power[index] * share
+                by_group_reference[(unit, group)] += reference[name] * share
+            if unit == "lanes":
                 for index in range(3):
                     by_lane[lane][index] += power[index] * share
-                by_group_reference[group] += reference[name] * share
 
     total = sum(sum(value) for value in by_class.values())
     reference_total = sum(reference.values())
@@ -493,25 +704,89 @@ def main():
     rows = [[dict(UNITS).get(unit, unit), mw(value)] for unit, value in sorted(served.items(), key=lambda item: -item[1])]
     table(["unit", "buffers mW"], rows)
 
-    # Lane register groups over all twelve lanes
-    lanes_total = sum(by_unit["lanes"])
-    out("Lane register groups, all 12 lanes")
+    # Register groups. "clocked" is the share of cycles in which the group's flip-flops see a clock
+    # edge in this layout, "enable" the share in which the plan's gates open, over the flip-flops
+    # that the plan gates.
+    def group_rows(unit, per):
+        rows = []
+        unit_total = sum(by_unit[unit])
+        for group, ungated in GROUPED_UNITS[unit]:
+            key = (unit, group)
+            entry = by_group[key]
+            value = sum(sum(part) for part in entry.values())
+            if flops[key] == 0:
+                clocking, clocked, enable = ungated, "-", "-"
+            else:
+                if gated[key] == 0:
+                    clocking = ungated
+                elif gated[key] == flops[key]:
+                    clocking = "gated"
+                else:
+                    clocking = f"gated, {(flops[key] - gated[key]) // per} free"
+                clocked = f"{clocked_sum[key] / flops[key]:.3f}"
+                if planned[key]:
+                    enable = f"{enable_sum[key] / planned[key]:.3f}"
+                elif key in FREE_LOADS:
+                    enable = f"{rate(counts, FREE_LOADS[key]):.3f}"
+                else:
+                    enable = "1"
+            clock_tree = sum(share for (tree_unit, _, tree_group), share in clock_share.items()
+                             if tree_unit == unit and tree_group == group)
+            rows.append([group, flops[key] // per, clocking, clocked, enable, mw(sum(entry["sequential"])),
+                         mw(sum(entry["combinational"])), mw(sum(entry["clock"]) + sum(entry["macro"])), mw(value),
+                         percent(value, unit_total), mw(by_group_clock_pins[key]), mw(clock_tree),
+                         mw(by_group_reference[key]), gates[key] // per, mw(gate_power[key])])
+        grouped = sum(sum(sum(part) for part in by_group[(unit, group)].values()) for group, _ in GROUPED_UNITS[unit])
+        if abs(grouped - unit_total) > 0.01:
+            fail(f"groups of {unit} add up to {grouped:.3f} mW of {unit_total:.3f}")
+        return rows
+
+    header = ["group", "flops", "clocking", "clocked", "enable", "registers", "logic", "gate or macro", "total mW",
+              "share", "clock pins", "clock tree", "sign-off", "gates", "gates mW"]
+    out("Lane register groups, all 12 lanes (flops and gates a lane)")
+    out("")
+    rows = group_rows("lanes", 12)
+    used_of = {group: used for group, _, _, used in LANE_GROUPS}
+    for row in rows:
+        used = used_of[row[0]]
+        if used:
+            row.insert(5, f"{sum(rate(counts, (('lane', lane), used)) for lane in range(12)) / 12:.3f}")
+        else:
+            row.insert(5, row[4])
+    table(header[:5] + ["used"] + header[5:], rows)
+
+    out("Sorter and report groups")
+    out("")
+    table(header, group_rows("sorter", 1))
+    out("Top-level groups")
+    out("")
+    table(header, group_rows("top", 1))
+
+    out("Clock gates by unit")
     out("")
     rows = []
-    for group, clocking, _ in LANE_GROUPS:
-        entry = by_group[group]
-        value = sum(sum(part) for part in entry.values())
-        load, useful = GROUP_ENABLES.get(group, (None, None))
-        cycles = sum(lane_cycles.values())
-        rate = lambda signal: f"{sum(enables[lane][signal] for lane in enables) / cycles:.3f}" if signal else "1"
-        clock_tree = sum(share for key, share in clock_share.items() if key[0] == "lanes" and key[2] == group)
-        rows.append([group, flops[group] // 12, clocking, mw(sum(entry["sequential"])),
-                     mw(sum(entry["combinational"])), mw(sum(entry["clock"]) + sum(entry["macro"])), mw(value),
-                     percent(value, lanes_total), mw(by_group_clock_pins[group]), mw(clock_tree),
-                     mw(by_group_reference[group]),
-                     rate(load) if group != "bank" else "-", rate(useful) if group != "bank" else "-"])
-    table(["group", "flops", "clocking", "registers", "logic", "gate or macro", "total mW", "share", "clock pins",
-           "clock tree", "sign-off", "load enable", "used"], rows)
+    for unit, label in UNITS:
+        number = sum(value for (gate_unit, _), value in gates.items() if gate_unit == unit)
+        if number:
+            rows.append([label, number,
+                         mw(sum(value for (gate_unit, _), value in gate_power.items() if gate_unit == unit)),
+                         mw(sum(value for (gate_unit, _), value in gate_reference.items() if gate_unit == unit))])
+    rows.append(["total", sum(gates.values()), mw(sum(gate_power.values())), mw(sum(gate_reference.values()))])
+    table(["unit", "gates", "this run mW", "sign-off mW"], rows)
+
+    # Each counted gate's RTL rate against the gate-level simulation, which gives its output two
+    # edges in every open cycle
+    pins = {f"{name}.{pin}" for name in counted_gates for pin in ("CLK", "GCLK")}
+    activity = read_activity(arguments.activity, pins) if pins else {}
+    largest = 0.0
+    worst = None
+    for name, key in counted_gates.items():
+        gate_level = activity[f"{name}.GCLK"][0] / activity[f"{name}.CLK"][0]
+        difference = abs(gate_level - rate(counts, key))
+        if difference >= largest:
+            largest, worst = difference, name
+    if largest > 1e-3:
+        fail(f"gate {worst} opens in {largest:.4f} more or less of the cycles in the gate-level run than in the RTL run")
 
     out("Lanes")
     out("")
@@ -525,17 +800,15 @@ def main():
     pins = set()
     for name, _ in list(banks.values()) + [code_ram]:
         pins.update(f"{name}.{pin}" for pin in ("A_MEN", "A_REN", "A_WEN"))
-    duties = read_duties(arguments.activity, pins)
+    duties = {pin: value[1] for pin, value in read_activity(arguments.activity, pins).items()}
     out("Banks")
     out("")
     rows = []
     for lane in sorted(banks):
         name, power = banks[lane]
-        cycles = lane_cycles[lane]
-        counts = enables[lane]
+        bank_rate = lambda signal: f"{rate(counts, (('lane', lane), signal)):.3f}"
         rows.append([lane, mw(power[0]), mw(power[1]), mw(power[2]), mw(sum(power)),
-                     f"{counts['bank_select'] / cycles:.3f}", f"{counts['bank_read'] / cycles:.3f}",
-                     f"{counts['bank_write'] / cycles:.3f}",
+                     bank_rate("bank_select"), bank_rate("bank_read"), bank_rate("bank_write"),
                      f"{duties[name + '.A_MEN']:.3f}", f"{duties[name + '.A_REN']:.3f}",
                      f"{duties[name + '.A_WEN']:.3f}"])
     name, power = code_ram
@@ -554,11 +827,15 @@ def main():
             sorted(by_clocked_unit.items(), key=lambda item: -item[1])]
     table(["clocked unit", "clock tree mW"], rows)
 
+    lane_cycles = [counts[("lane", lane)]["sweep"][0] for lane in range(12)]
     out(f"{fill_cells} fill cells, without power, are left out of the counts.")
+    out("")
+    out(f"{len(counted_gates)} clock gates of the lanes, the sorter, the report and the broadcast stages open in the"
+        f" gate-level run as in the RTL run to {largest:.4f} of the cycles at most.")
     out("")
     out(f"Window {window['search_start_ns']:.0f} to {window['search_end_ns']:.0f} ns in the sign-off's activity run,"
         f" {rtl_window['search_start_ns']:.0f} to {rtl_window['search_end_ns']:.0f} ns in the RTL run,"
-        f" {min(lane_cycles.values())} to {max(lane_cycles.values())} core cycles counted in each lane.")
+        f" {min(lane_cycles)} to {max(lane_cycles)} core cycles counted in each lane.")
 
     with open(arguments.output, "w") as file:
         file.write("\n".join(lines) + "\n")
