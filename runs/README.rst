@@ -31,6 +31,7 @@ clocks before the clock tree. Area counts standard cells only.
 20  release bars                12     sign-off      +0.649    0         +0.086    581       0      2.475 mm2
 21  ring node fix, taps timed   12     sign-off      +0.116    0         +0.074    101       0      2.478 mm2
 22  release bars, 1.0.1         12     sign-off      +0.116    0         +0.074    101       0      2.478 mm2
+23  clock gating, power checks   12     sign-off      +1.055    0         +0.077    320       0      2.478 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 From run 8 on, clocks are propagated through the built tree, hold is the
@@ -54,6 +55,8 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one). Run
 overflow and cell area. Run 21 is the whole ``make signoff`` of the layout
 with the ring node fix and the timed memory taps, with the overflow and
 cell area of that layout's flow, and run 22 signs off the same layout.
+Run 23 is the first layout with the clock gating of release 1.1, with the
+sign-off's power, slack, electrical and clock checks alone (109.1 mW).
 
 Synthesis slack (runs 1 and 2) is the synthesis tool's own report with
 ideal clocks and wires by fan-out, before any repair and with a 10% late
@@ -85,5 +88,7 @@ Records:
   clock taps, the kit's extra DRC rules run to the end, and the CI time.
 - ``power_breakdown.rst``: release 1.0's power by unit, lane register group,
   bank and class.
+- ``power_recovery.rst``: run 23, the clock gating of release 1.1, with the
+  power of release 1.0.1's layout and the gated one, grouped the same way.
 - ``signoff.csv``: the main figures of run 21, written by the sign-off
   command (``--record``), which later runs are held to.
