@@ -60,11 +60,13 @@ bench-saturation-test: $(BENCH_DIR)/obj/bench
 # with its patch from tb/proofs applied. The last takes five tasks, two on the ring node and three
 # on the core. Passes only when every task proves its property.
 PROOF_DIR ?= build/proofs
-PROOF_RTL := acq_reset_sync acq_reset_flag acq_sync acq_pipe acq_clock_gate acq_bank_sram acq_ring_node \
+PROOF_RTL := acq_reset_sync acq_reset_flag acq_sync acq_pipe acq_gated_pipe acq_clock_gate acq_bank_sram acq_ring_node \
              acq_cfg acq_seq acq_lane acq_smp_front
 PROOF_CHECKS := cell_stubs lane_count_check lane_dump_check front_dump_check phase_select_top \
                 ring_start_check late_sums_top late_sums_lane_check
 PROOF_TASKS := count front lane phase ring kind contract late empty
+# Tasks run side by side, each on one core; the longest (late) takes up to about ten minutes
+PROOF_JOBS ?= 3
 
 .PHONY: mutant-proofs mutant-proofs-test
 
@@ -78,15 +80,15 @@ define proof_sources
 	patch -s -o - $(1)/src/acq_lane.sv tb/proofs/lane_stage_clear.patch > $(1)/src/acq_lane_stage.sv
 	cp $(1)/src/acq_cfg.sv $(1)/src/acq_cfg_late.sv
 	for name in $(PROOF_CHECKS); do cp tb/proofs/$$name.sv $(1)/src/; done
+	cp tb/proofs/proof_clock.v $(1)/src/
 	cp tb/proofs/mutants.sby $(1)/
 endef
 
 mutant-proofs:
 	$(call proof_sources,$(PROOF_DIR))
-	cd $(PROOF_DIR) && for task in $(PROOF_TASKS); do \
-	  timeout 1200 sby -f mutants.sby $$task > $$task.log 2>&1; \
-	  grep -E "summary: engine|DONE" $$task.log; \
-	done
+	cd $(PROOF_DIR) && printf '%s\n' $(PROOF_TASKS) \
+	  | xargs -P $(PROOF_JOBS) -I TASK sh -c 'timeout 1200 sby -f mutants.sby TASK > TASK.log 2>&1; true'
+	cd $(PROOF_DIR) && for task in $(PROOF_TASKS); do grep -E "summary: engine|DONE" $$task.log; done
 	for task in $(PROOF_TASKS); do grep -q "DONE (PASS, rc=0)" $(PROOF_DIR)/$$task.log || { echo "FAILED: proof $$task"; exit 1; }; done
 
 # Each property must fail on a damaged copy: a counter never reloaded, a dump flag from the wrong
@@ -106,10 +108,9 @@ mutant-proofs-test:
 	sed -i 's/^\( *\)always_ff @(posedge ring_clk) begin$$/&\n\1    if (command_state == COMMAND_RELEASE) begin\n\1        cmd_kind <= KIND_CODE;\n\1    end/' $(PROOF_BAD_DIR)/src/acq_ring_node.sv
 	sed -i 's/start_request <= (kind == KIND_START) \& ~core_active;/start_request <= ~core_active;/' $(PROOF_BAD_DIR)/src/acq_cfg_late.sv
 	sed -i 's/^    end else if (stop) begin$$/    end else if (1'"'"'b0) begin/' $(PROOF_BAD_DIR)/src/acq_lane_stage.sv
-	cd $(PROOF_BAD_DIR) && for task in $(PROOF_TASKS); do \
-	  timeout 1200 sby -f mutants.sby $$task > $$task.log 2>&1; \
-	  grep -E "summary: engine|failed assertion|DONE" $$task.log; \
-	done
+	cd $(PROOF_BAD_DIR) && printf '%s\n' $(PROOF_TASKS) \
+	  | xargs -P $(PROOF_JOBS) -I TASK sh -c 'timeout 1200 sby -f mutants.sby TASK > TASK.log 2>&1; true'
+	cd $(PROOF_BAD_DIR) && for task in $(PROOF_TASKS); do grep -E "summary: engine|failed assertion|DONE" $$task.log; done
 	for task in $(PROOF_TASKS); do grep -q "DONE (FAIL, rc=2)" $(PROOF_BAD_DIR)/$$task.log || { echo "FAILED: proof $$task did not fail"; exit 1; }; done
 	@echo "every proof fails on its damaged copy, as it must"
 

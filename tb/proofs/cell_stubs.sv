@@ -1,13 +1,27 @@
-// Kit cells as black boxes, which the proofs cut into free signals
-(* blackbox *)
+// Kit cells for the proofs
+
+// Clock gate as a latch and an AND. The latch is open while CLK is low, so GCLK rises with CLK
+// only when GATE or SCE was high before the edge, as a load enable would act.
 module sg13g2_slgcp_1 (
   output logic GCLK,
   input  logic CLK,
   input  logic GATE,
   input  logic SCE
 );
+
+  logic enable;
+
+  always_latch begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
 endmodule
 
+// Bank SRAM as a black box, which the proofs cut into free signals
 (* blackbox *)
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic        A_CLK,

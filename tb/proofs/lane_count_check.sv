@@ -3,6 +3,7 @@
 module lane_count_check (
   input logic       clk,
   input logic       core_rst_n,
+  input logic       scan_en,
   input logic [2:0] state,
   input logic       sample_accept,
   input logic [5:0] sample_count
@@ -27,6 +28,21 @@ module lane_count_check (
     end
   end
 
+  // Functional mode, so that the counter's gate opens only on a sample
+  always_comb begin
+    assume (!scan_en);
+  end
+
+  // Half-cycle steps, since the counter sits behind a clock gate
+  proof_clock u_clock (
+    .clk(clk)
+  );
+
+  proof_reset u_reset (
+    .clk(clk),
+    .reset_n(core_rst_n)
+  );
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reset_count <= '0;
@@ -48,6 +64,7 @@ endmodule
 bind acq_lane lane_count_check u_count_check (
   .clk(clk),
   .core_rst_n(core_rst_n),
+  .scan_en(scan_en),
   .state(state),
   .sample_accept(sample_accept),
   .sample_count(sample_count)

@@ -10,6 +10,16 @@ module lane_dump_check (
   // state_t of acq_lane
   localparam logic [2:0] STATE_ARMED = 3'd3;
 
+  // Half-cycle steps, since the sample counter sits behind a clock gate
+  proof_clock u_clock (
+    .clk(clk)
+  );
+
+  proof_reset u_reset (
+    .clk(clk),
+    .reset_n(core_rst_n)
+  );
+
   always_comb begin
     if (core_rst_n && sample_accept && state == STATE_ARMED) begin
       assert (st_first);

@@ -225,6 +225,26 @@ module late_sums_top (
     started <= 1'b1;
   end
 
+  // Half-cycle steps, since most of lane 2 sits behind clock gates
+  proof_clock u_clock (
+    .clk(clk)
+  );
+
+  proof_reset u_core_reset_input (
+    .clk(clk),
+    .reset_n(rst_n)
+  );
+
+  proof_reset u_smp_reset_input (
+    .clk(clk),
+    .reset_n(smp_rst_n)
+  );
+
+  proof_reset u_ring_reset_input (
+    .clk(clk),
+    .reset_n(ring_rst_n)
+  );
+
   // The ring's edges, each marked in the core cycle in which it falls. The ring samples
   // core_active there, and the core sees a new cmd_req at the end of that cycle. A ring cycle
   // takes five or six core cycles (5.2 at 25 and 130 MHz), and longer only while a reset is low.

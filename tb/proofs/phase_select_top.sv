@@ -112,17 +112,28 @@ module phase_select_top #(
     .res_blocks_m1()
   );
 
-  // One stage west to column 3
+  // One stage west to column 3, the valid bit on the free clock and the rest loaded with it
   logic [37:0] lane_config;
   logic [3:0]  lane_control;
 
   acq_pipe #(
-    .WIDTH(38)
+    .WIDTH(1)
+  ) u_config_valid_stage (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .d(cfg_valid),
+    .q(lane_config[37])
+  );
+
+  acq_gated_pipe #(
+    .WIDTH(37)
   ) u_config_stage (
     .clk(clk),
     .rst_n(core_rst_n),
-    .d({cfg_valid, cfg_lane, cfg_field, cfg_data}),
-    .q(lane_config)
+    .scan_en(scan_en),
+    .enable(cfg_valid),
+    .d({cfg_lane, cfg_field, cfg_data}),
+    .q(lane_config[36:0])
   );
 
   acq_pipe #(
@@ -146,6 +157,16 @@ module phase_select_top #(
       assume (!core_rst_n);
     end
   end
+
+  // Half-cycle steps, since the configuration stage sits behind a clock gate
+  proof_clock u_clock (
+    .clk(clk)
+  );
+
+  proof_reset u_reset (
+    .clk(clk),
+    .reset_n(core_rst_n)
+  );
 
   // The lane's PHASE register behind its clock gate, written the design's way and the survivor's
   logic        lane_hit;
