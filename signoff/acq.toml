@@ -55,6 +55,14 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# The sorter cases, in which one lane holds nearly all of the eight peaks, run on the same bench
+# through the slots of its wrap test
+[[extra_bench]]
+top = "acq_tb"
+files = ["tb/acq_tb_pkg.sv", "tb/acq_tb_if.sv", "tb/acq_tb.sv"]
+inc = ["tb"]
+plusargs = ["+cases=tests/cases_sorter +test=wrap"]
+
 # Handshake levels
 [[crossing]]
 scheme = "synchroniser"
