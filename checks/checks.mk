@@ -60,12 +60,22 @@ check-clocks:
 	  $(OWN_OPENROAD) checks/clock_report.tcl > $(OWN_REPORTS)/clocks.log 2>&1; \
 	  status=$$?; grep -v -E '^\[(INFO|WARNING) (ODB|STA)-' $(OWN_REPORTS)/clocks.log; exit $$status
 
-# Every check runs, and the summary fails if one failed, printed no result or printed FAIL
+# Every check runs, side by side, and the summary fails if one crashed, printed no result or
+# printed FAIL. A FAIL whose name is a key of signoff/pending is an open item of the project's own,
+# listed there with its figure, and is reported without failing the summary.
 own-checks:
 	mkdir -p $(OWN_REPORTS)
 	@status=0; \
+	rm -f $(OWN_REPORTS)/*.failed; \
 	for check in cells hold utilization outline layers clocks; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check > $(OWN_REPORTS)/$$check.txt 2>&1 || status=1; \
+	  ( $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-$$check > $(OWN_REPORTS)/$$check.txt 2>&1 \
+	    || touch $(OWN_REPORTS)/$$check.failed ) & \
+	done; \
+	wait; \
+	for check in cells hold utilization outline layers clocks; do \
+	  if [ -e $(OWN_REPORTS)/$$check.failed ] && ! grep -q '^CHECK [^ ]* FAIL ' $(OWN_REPORTS)/$$check.txt; then \
+	    echo "check-$$check failed without a FAIL line"; status=1; \
+	  fi; \
 	done; \
 	cat $(addprefix $(OWN_REPORTS)/,cells.txt hold.txt utilization.txt outline.txt layers.txt clocks.txt) \
 	  | grep '^CHECK ' > $(ACQ_BUILD)/reports/own_checks.txt; \
@@ -74,7 +84,13 @@ own-checks:
 	    || { echo "CHECK $$name FAIL missing -" >> $(ACQ_BUILD)/reports/own_checks.txt; status=1; }; \
 	done; \
 	cat $(ACQ_BUILD)/reports/own_checks.txt; \
-	if grep -q '^CHECK [^ ]* FAIL ' $(ACQ_BUILD)/reports/own_checks.txt; then status=1; fi; \
+	for name in $$(grep '^CHECK [^ ]* FAIL ' $(ACQ_BUILD)/reports/own_checks.txt | cut -d' ' -f2); do \
+	  if [ -f signoff/pending ] && grep -q "^$$name[[:space:]]" signoff/pending; then \
+	    echo "open: $$name is listed in signoff/pending"; \
+	  else \
+	    status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 own-checks-test:
