@@ -95,7 +95,8 @@ early: $(ACQ_BUILD)/3_place.def
 # macro, an unconnected supply, an unrouted net, a router violation or negative slack, unless
 # signoff/pending lists it.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
-CI_LAYOUT_CHECKS = sdc,constrained,exceptions,macros,grid,placement,routing,slack
+CI_LAYOUT_CHECKS = sdc,constrained,exceptions,macros,grid,placement,slack
+CI_ROUTING_CHECKS = routing
 
 # The layout tools run on 8 threads and the function checks get the cores left over. The short
 # checks take one core, which the layout part leaves free in its single-threaded steps. The mutation
@@ -123,24 +124,24 @@ ci-own:
 	$(call ci_step,python3 model/test_model.py,model,own)
 	$(call ci_step,$(MAKE) -j1 xcheck,xcheck,own)
 	$(call ci_step,$(MAKE) -j1 xcheck-test,xcheck-test,own)
-	$(call ci_step,$(MAKE) -j1 mutant-proofs,mutant-proofs,own)
-	$(call ci_step,$(MAKE) -j1 mutant-proofs-test,mutant-proofs-test,own)
+	$(call ci_step,$(MAKE) -j2 --output-sync=target mutant-proofs mutant-proofs-test,mutant-proofs and their test,own)
 	$(call ci_step,$(MAKE) -j1 gate-checks,gate-checks,own)
 	$(call ci_step,$(MAKE) -j1 gate-checks-test,gate-checks-test,own)
 
 # The layout part overlaps what need not wait. The placed-layout checks run beside the tree and the
-# routing, and once the layout is final the sign-off's layout checks, on CI_LAYOUT_CORES, run
-# beside the netlist checks and the hand-off. The own layout checks read the sign-off's parasitics,
-# so they follow it.
-CI_LAYOUT_CORES ?= 6
+# routing. Once the layout is final, the sign-off's routing check, its longest (about 18 minutes),
+# runs in a sign-off run of its own beside the other layout checks on CI_LAYOUT_CORES and beside the
+# netlist checks and the hand-off. The own layout checks read the timing run's parasitics, so they
+# follow it.
+CI_LAYOUT_CORES ?= 5
 
-.PHONY: ci-layout-route ci-layout-placed ci-layout-signoff ci-layout-netlist
+.PHONY: ci-layout-route ci-layout-placed ci-layout-signoff ci-layout-routing ci-layout-netlist
 
 ci-layout:
 	$(call ci_step,$(MAKE) -j1 synth,synth,layout)
 	$(call ci_step,$(MAKE) -j1 place,place,layout)
 	$(call ci_step,$(MAKE) -j2 --output-sync=target ci-layout-route ci-layout-placed,route beside the placed checks,layout)
-	$(call ci_step,$(MAKE) -j2 --output-sync=target ci-layout-signoff ci-layout-netlist,final checks,layout)
+	$(call ci_step,$(MAKE) -j3 --output-sync=target ci-layout-routing ci-layout-signoff ci-layout-netlist,final checks,layout)
 
 ci-layout-route:
 	$(call ci_step,$(MAKE) -j1 final gds,final gds,layout)
@@ -153,6 +154,10 @@ ci-layout-signoff:
 	$(call ci_step,$(SIGNOFF) run signoff/acq.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
 	  --out build/signoff/ci_layout,signoff $(CI_LAYOUT_CHECKS),layout)
 	$(call ci_step,$(MAKE) -j1 own-checks SIGNOFF_OUT=build/signoff/ci_layout,own-checks,layout)
+
+ci-layout-routing:
+	$(call ci_step,$(SIGNOFF) run signoff/acq.toml --only $(CI_ROUTING_CHECKS) -j 2 \
+	  --out build/signoff/ci_routing,signoff $(CI_ROUTING_CHECKS),layout)
 
 ci-layout-netlist:
 	$(call ci_step,$(MAKE) -j1 equiv-final,equiv-final,layout)

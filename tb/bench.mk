@@ -64,9 +64,11 @@ PROOF_RTL := acq_reset_sync acq_reset_flag acq_sync acq_pipe acq_gated_pipe acq_
              acq_cfg acq_seq acq_lane acq_smp_front
 PROOF_CHECKS := cell_stubs lane_count_check lane_dump_check front_dump_check phase_select_top \
                 ring_start_check late_sums_top late_sums_lane_check
-PROOF_TASKS := count front lane phase ring kind contract late empty
-# Tasks run side by side, each on one core; the longest (late) takes up to about ten minutes
-PROOF_JOBS ?= 3
+# Longest first, so that the others run beside it. Alone, late takes 4 to 10 minutes, and more than
+# 20 beside the layout and the mutation check in CI, so each task may take 40.
+PROOF_TASKS := late empty phase contract count front lane ring kind
+PROOF_JOBS ?= 2
+PROOF_TIMEOUT ?= 2400
 
 .PHONY: mutant-proofs mutant-proofs-test
 
@@ -87,7 +89,7 @@ endef
 mutant-proofs:
 	$(call proof_sources,$(PROOF_DIR))
 	cd $(PROOF_DIR) && printf '%s\n' $(PROOF_TASKS) \
-	  | xargs -P $(PROOF_JOBS) -I TASK sh -c 'timeout 1200 sby -f mutants.sby TASK > TASK.log 2>&1; true'
+	  | xargs -P $(PROOF_JOBS) -I TASK sh -c 'timeout $(PROOF_TIMEOUT) sby -f mutants.sby TASK > TASK.log 2>&1; true'
 	cd $(PROOF_DIR) && for task in $(PROOF_TASKS); do grep -E "summary: engine|DONE" $$task.log; done
 	for task in $(PROOF_TASKS); do grep -q "DONE (PASS, rc=0)" $(PROOF_DIR)/$$task.log || { echo "FAILED: proof $$task"; exit 1; }; done
 
@@ -109,7 +111,7 @@ mutant-proofs-test:
 	sed -i 's/start_request <= (kind == KIND_START) \& ~core_active;/start_request <= ~core_active;/' $(PROOF_BAD_DIR)/src/acq_cfg_late.sv
 	sed -i 's/^    end else if (stop) begin$$/    end else if (1'"'"'b0) begin/' $(PROOF_BAD_DIR)/src/acq_lane_stage.sv
 	cd $(PROOF_BAD_DIR) && printf '%s\n' $(PROOF_TASKS) \
-	  | xargs -P $(PROOF_JOBS) -I TASK sh -c 'timeout 1200 sby -f mutants.sby TASK > TASK.log 2>&1; true'
+	  | xargs -P $(PROOF_JOBS) -I TASK sh -c 'timeout $(PROOF_TIMEOUT) sby -f mutants.sby TASK > TASK.log 2>&1; true'
 	cd $(PROOF_BAD_DIR) && for task in $(PROOF_TASKS); do grep -E "summary: engine|failed assertion|DONE" $$task.log; done
 	for task in $(PROOF_TASKS); do grep -q "DONE (FAIL, rc=2)" $(PROOF_BAD_DIR)/$$task.log || { echo "FAILED: proof $$task did not fail"; exit 1; }; done
 	@echo "every proof fails on its damaged copy, as it must"
