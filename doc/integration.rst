@@ -184,24 +184,26 @@ corner (1.08 V, 125 C) and the minimum at the fast corner (1.32 V, -40 C).
 ============  ======  =========  ========  =========  ========
 Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)
 ============  ======  =========  ========  =========  ========
-``clk``       slow    22,743     1.622     1.771      1.883
-``clk``       fast    22,743     0.758     0.825      0.876
-``smp_clk``   slow    795        0.942     0.967      0.981
-``smp_clk``   fast    795        0.402     0.428      0.437
-``ring_clk``  slow    1,080      0.962     0.979      0.998
-``ring_clk``  fast    1,080      0.427     0.437      0.449
+``clk``       slow    22,761     2.051     2.230      2.443
+``clk``       fast    22,761     0.938     1.017      1.123
+``smp_clk``   slow    795        0.873     0.901      0.920
+``smp_clk``   fast    795        0.364     0.396      0.405
+``ring_clk``  slow    1,080      0.970     0.991      1.007
+``ring_clk``  fast    1,080      0.433     0.440      0.451
 ============  ======  =========  ========  =========  ========
 
-The means are those of the hand-off's port reports in run 21, which ``make
-check-views`` reads. The minimum and maximum, and the arrivals below, were
-come from ``make clock-arrivals`` (``flow/clock_arrivals.tcl``), which reads
-the same layout, SPEF and constraints in the timer.
+These figures are release 1.1's, from ``make clock-arrivals``
+(``flow/clock_arrivals.tcl``) on the layout of run 23, which reads the
+hand-off SPEF and constraints in the timer. The clock gates of release 1.1
+made the core clock's tree about 0.45 ns deeper than release 1.0.1's (1.771
+ns mean at the slow corner). The port budgets count from the mean arrival
+(`Port budgets`_), so the chip sees the same budgets at the pins.
 
 Counted from the input of the closure's ``sg13g2_buf_8`` driver instead,
 each mean is 0.05 to 0.11 ns larger at the slow corner. The 13 SRAM clock
 pins are taken off the tree and arrive early on purpose (*Badgerhole-ACQ
-specification*, Memories), at 0.522 to 0.705 ns at the slow corner and 0.254
-to 0.331 ns at the fast corner. These arrivals are estimates, because they
+specification*, Memories), at 0.956 to 1.102 ns at the slow corner and 0.451
+to 0.540 ns at the fast corner. These arrivals are estimates, because they
 rest on the SRAMs' Liberty models.
 
 The Liberty views carry the whole tree as ``min_clock_tree_path`` and
