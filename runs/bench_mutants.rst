@@ -349,3 +349,92 @@ every search needs the code loaded again. A fourth step between the two
 proof halves is now read off the RTL and not proved: ``cmd_kind`` has no
 reset, so it changes only at a ring edge, and ``kind`` cannot tell that
 from a change between two edges.
+
+Release 1.1: the gated RTL
+--------------------------
+
+The clock gates of release 1.1 changed the text of the lanes, the sorter,
+the report and the top level, so the sign-off drew a new set of mutants.
+Its coverage and mutation check on the gated RTL with the locked bench
+alone (run 23, ``signoff run --only coverage,mutants``) gave::
+
+    PASS  mutants      2 of 2 items passed, 1176 s
+       all      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 2 set aside)
+       control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+    PASS  coverage     3 of 3 items passed, 147 s
+       lines    98.763 %, 1198 of 1213
+       branches 98.891 %, 535 of 541
+
+Both mutant figures fell below release 1.0.1's (93% and 90%), and coverage
+did not. Seven mutants survived:
+
+======  ========  =========================================================  ========================================
+Mutant  Draw      Change                                                     Answer
+======  ========  =========================================================  ========================================
+2       all       hypothesis bit 8 stuck at 1 when lane 7's list inserts     sorter cases (extra bench)
+4       all       the front end's ``load`` stuck at 1 for ``blk_dump``       proof ``front``
+11      all       the configuration valid stage of column 0 never reset      none, see below
+21      all       lane 2's ``take`` ignores ``restart``                      none, see below
+96      control   lane 5's ``below[2]`` stuck at 0                           sorter cases (extra bench)
+101     control   ``go || stop`` stuck at 0 where ``stage_valid`` clears     proofs ``contract``, ``late``, ``empty``
+105     control   lane 11's compare stuck at 1                               sorter cases (extra bench)
+======  ========  =========================================================  ========================================
+
+The gate enables themselves left no survivor. An enable that opens a gate
+too often loads registers that nothing reads in those cycles, which the
+sign-off's own proof replaces as equivalent, and one that opens it too
+rarely breaks the results. The gate checks (``make gate-checks``) see the
+first kind too.
+
+The sorter survivors 2, 96 and 105 sat in the lower entries of the lists of
+lanes 7, 5 and 11. Those entries only reach the report when one lane holds
+most of the eight peaks, and no case of the bench did that for these lanes.
+``model/make_sorter_cases.py`` now writes four one-block cases into
+``tests/cases_sorter``, in which lane 5, 7, 11 or 3 holds all eight peaks.
+The peaks arrive out of order, on both sides of hypothesis 256 and with
+ties. The sign-off runs them on the unchanged bench as an extra bench
+(``+cases=tests/cases_sorter +test=wrap``, about 4 s in Verilator), and they
+pass on the RTL. On copies of the RTL with each survivor applied, the run
+fails in the case of that lane, with 3, 14 and 16 report words and as many
+result registers wrong. The bench's ``wrap`` run reads four fixed case
+folders, so the sorter cases use those folder names. The locked
+``tests/cases`` stays as released.
+
+Survivor 21 passes the sorter cases too. Reading the lane, its only effect
+is a load of ``word_next`` in a restart cycle, in which ``next_valid`` is
+cleared, and ``next_valid`` is set again only by a take that reloads
+``word_next`` in the same cycle, so the extra load is never read. Survivor
+11 leaves one valid bit of a configuration stage without its reset. Its
+input comes from a stage that the reset clears, and every reset lasts at
+least 500 ns with the clock running (*Badgerhole-ACQ interface*, Resets), so
+the bit is clear long before the reset ends. Neither has a proof yet, and
+the sign-off counts both.
+
+The mutant proofs of release 1.0.1 cut the clock gate out as a black box,
+which left every gated register on a free clock, so the proofs failed on the
+gated RTL. The proofs now model the gate as its latch and AND
+(``tb/proofs/cell_stubs.sv``). The core tasks run with the clock toggling at
+every step (``tb/proofs/proof_clock.v``) and resets changing only as the
+clock rises, and ``count`` holds ``scan_en`` low, which opens the counter's
+gate without a sample. The two lane patches were rebased on the gated lane.
+All nine tasks prove, and each fails on its damaged copy:
+
+======== ============ ==============
+Task     Proof (s)    Damaged (s)
+======== ============ ==============
+count    2            10
+front    0            1
+lane     1            2
+phase    237          43
+ring     1            18
+kind     1            1
+contract 2            7
+late     530          270
+empty    20           255
+======== ============ ==============
+
+These times are from runs side by side on an otherwise light machine, and
+``late`` varied from 530 to 589 s and ``empty`` from 20 to 176 s between
+runs. Beside the layout and the mutation check in CI, ``late`` passed its
+20-minute limit, so each task now has 40 minutes and the longest start
+first.

@@ -103,7 +103,7 @@ headed 1.1 the release 1.1 layout (run 23), in every table below.
 
 =============  ===============  ===============  ===============  ===============
 Class          This run, 1.0.1  This run, 1.1    Sign-off, 1.0.1  Sign-off, 1.1
-               (run 22) (mW)    (run 23) (mW)   (run 22) (mW)    (run 23) (mW)
+               (run 22) (mW)    (run 23) (mW)    (run 22) (mW)    (run 23) (mW)
 =============  ===============  ===============  ===============  ===============
 Sequential     55.79            22.69            91.32            34.51
 Macro          43.62            43.62            43.62            43.62

@@ -1,0 +1,170 @@
+Release 1.1
+===========
+
+Release 1.1 is the block's power recovery. Release 1.0.1 drew 185.6 mW on
+the sustained workload, and more than half of it was clock for registers
+that held their value or carried nothing used. Release 1.1 gates those
+registers (*Badgerhole-ACQ specification*, Clock gating) and keeps the
+interface, the reference model, the testbench, the outline and the pins of
+release 1.0.1. The specification now states a power limit of 140 mW, which
+``signoff/acq.toml`` holds as a goal on ``power_mw``.
+
+Plan and review
+---------------
+
+The plan lists every gated group with its enable, the cycle in which the
+enable is computed, the gate's place in the tree, its behaviour in scan
+shift and in each reset, and the saving expected from the breakdown of
+release 1.0 (about 68 mW, so about 120 mW). A reviewer who had only the
+requirements and the plan worked the cases named for the change through it
+and found five faults, G1 to G5 in the design review table. The medium one
+(G1) was that the plan measured a bank's clock lead against its read
+register alone, while its input registers now sit behind other gates. The
+clock tree stage already takes the lead against the earliest of them, and
+the specification now says so. Writing the RTL found two more rows that the
+plan had too wide: ``chip`` moves only at the end of a chip, and the block
+flags load only on a block's first sample, so each got a gate of its own.
+
+RTL and checks
+--------------
+
+The lanes got 26 gates each, the sorter one for each lane list, the peak
+list and the noise sum, the report two, and each bus stage with a valid bit
+or a request tag a gated data stage (``acq_gated_pipe``). 464 gates stand in
+the routed netlist, against 52 in release 1.0.1. The report's word counter
+became one-hot, which took away the decode that set release 1.0.1's setup
+margin.
+
+==========================================  =============  =============
+Check                                       Release 1.0.1  Release 1.1
+==========================================  =============  =============
+Locked bench, twelve runs                   pass           pass
+Report latency (cycles)                     1,226          1,226
+Synthesized cells                           98,800         94,340
+Registers                                   24,618         24,636
+Four-state check after reset                pass           pass
+Gate checks (``make gate-checks``)          not present    pass
+Mutant proofs, nine tasks                   pass           pass
+==========================================  =============  =============
+
+The sign-off's bench refuses files that bind into the design, so the gate
+checks (``tb/acq_gate_checks.sv``) run as the project's own, on the workload
+run, and fail on release 1.0.1's RTL in seven groups
+(``make gate-checks-test``). The four-state check now starts at the first
+core cycle after the resets, because the one-hot word select clears itself
+within 23 cycles without a reset and the old wait hid the failing input. The
+mutant proofs model the clock gate as its latch and AND, since a black box
+made every gated register's clock free (``runs/bench_mutants.rst``).
+
+Layout at placement and clock tree
+----------------------------------
+
+The outline and the pins are release 1.0.1's. The floorplan takes the die
+from the held pin list (``flow/pins_release_1_0_1.txt``) and places every
+pin from it, and ``make check-views`` compares the new LEF's pins with the
+list (it fails on a pin moved by one track). The gated netlist fills 61.4%
+of the core where release 1.0.1 filled 61.9%. The placement moves each gate
+to the centre of its registers before the reset trees and the tree.
+
+After the tree, at the slow corner with placement parasitics, the gate
+enables had at least +1.32 ns of slack (``u_report.u_select_gate``), and each
+gate's clock arrived 0.17 to 0.94 ns before its registers (``make
+gate-report``). The tree's latency rose from 1.70 to 1.82 ns in release
+1.0.1 to 2.18 to 2.31 ns, by the gates and their subtrees. Repair after the
+tree left +1.218 ns of setup and 11 hold buffers. The memory clock leads at
+the tree stage were 0.98 to 1.13 ns at the slow corner and 0.35 to 0.50 ns at
+the fast one, inside the stage's window.
+
+=====================================  =============  =============
+Step                                   Release 1.0.1  Release 1.1
+=====================================  =============  =============
+Synthesis cells kept                   94,814         90,376
+Electrical and timing repair           13,148         13,031
+Clock trees                            5,617          7,199
+Reset trees                            3,567          3,569
+Tie cells                              2,552          2,556
+Hold cells                             234            1,006
+Port buffers                           82             82
+Memory clock taps, relays and buffers  33             32
+Routed netlist                         120,047        117,851
+=====================================  =============  =============
+
+The counts are ``flow/cell_breakdown.py`` on each final netlist. The gates'
+subtrees add 1,582 clock buffers. Hold cells rose from 234 to 1,006. Hold repair
+at global route added 994 of them for 173 endpoints, and the endpoints that
+its log names are scan inputs (``SCD``) of registers behind gates, whose
+clock comes later than that of the register before them on the chain. The
+endpoints were not counted by kind. They take 0.322% of the cell area (0.002% on the
+SRAM inputs) against the 2% allowed, by the project's hold check.
+
+Run 23: power, timing and clocks
+--------------------------------
+
+Run 23 is ``signoff run --only power,slack,electrical,clocks`` on the routed
+gated layout, built from the RTL and layout scripts of commit ``d5a0d22``,
+which later commits keep. It passed every item::
+
+    PASS  electrical   19 of 19 items passed, 703 s
+    PASS  slack        39 of 39 items passed, 707 s
+    PASS  clocks       22 of 22 items passed, 1113 s
+    figures: power_mw=109.11 period_ns=7.692 setup_slack_ns=1.0551 hold_slack_ns=0.077064
+
+=====================================  =============  =============
+Figure                                 Run 22         Run 23
+=====================================  =============  =============
+Power, sustained workload              185.6 mW       109.1 mW
+Clock class (sign-off)                 37.1 mW        20.6 mW
+Sequential class (sign-off)            91.3 mW        34.5 mW
+Setup slack, ``func``, slow corner     +0.116 ns      +1.055 ns
+Hold slack, fast corner                +0.074 ns      +0.077 ns
+Core clock skew (sign-off)             0.271 ns       0.392 ns
+Global route overflow (tracks)         101            320
+Router violations                      0              0
+=====================================  =============  =============
+
+The worst setup path is now the noise sum gate's enable, from a final-sum
+flag stage to ``u_sorter.u_noise_gate`` (+1.055 ns), followed by the sorter's
+lists (+1.061 ns). ``runs/power_recovery.rst`` splits the power of both
+layouts by unit, lane register group and class.
+
+The core clock's skew rose from 0.271 to 0.392 ns, over the project's own
+limit of 0.35 ns. The east end's registers, where the sorter's gates drive
+272 registers each, arrive about 0.19 ns after the west end's. A tighter
+skew bound for the tree builder (0.07 and 0.05 ns in place of 0.1) gave the
+same tree, so the item stands in ``signoff/pending``. Setup and hold are
+met with margin, and the sign-off sets no skew limit of its own.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit ``ba191d2`` with an empty HOME failed
+after 2,282 s (38 minutes), on the two faults below, with these step times:
+
+==============================================  ========  ======
+Step                                            Part      Time
+==============================================  ========  ======
+synthesis                                       layout    33 s
+placement                                       layout    86 s
+tree, routing, final and GDS                    layout    590 s
+floorplan check and early sign-off (beside)     layout    304 s
+sign-off layout checks, 6 cores                 layout    1,084 s
+equivalence, scan flush, hand-off, views        layout    217 s
+function checks (lock to mutants)               function  1,094 s
+mutant proofs                                   own       failed
+==============================================  ========  ======
+
+The mutant proofs' ``late`` task reached its 20-minute limit beside the
+layout and the mutation check (it takes 4 to 10 minutes alone), and the own
+clock check failed on the skew above. The routing check took 1,079 s of the
+layout checks' 1,084 s, so it now runs in a sign-off run of its own beside
+the others, the own layout checks run side by side, and the proofs and their
+failing copies run side by side with 40 minutes a task. A simulation of
+four threads for the sorter cases ran beside the first 15 minutes of this
+run, so it was not alone.
+
+Kit's extra DRC rules
+---------------------
+
+The extra rules were not run on release 1.1's layout. They take about four
+and a half hours on one core, and must start first in a session with
+nothing heavy beside them.
