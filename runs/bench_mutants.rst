@@ -374,7 +374,7 @@ Mutant  Draw      Change                                                     Ans
 2       all       hypothesis bit 8 stuck at 1 when lane 7's list inserts     sorter cases (extra bench)
 4       all       the front end's ``load`` stuck at 1 for ``blk_dump``       proof ``front``
 11      all       the configuration valid stage of column 0 never reset      none, see below
-21      all       lane 2's ``take`` ignores ``restart``                      none, see below
+21      all       lane 2's ``take`` ignores ``restart``                      proof ``take`` (in part)
 96      control   lane 5's ``below[2]`` stuck at 0                           sorter cases (extra bench)
 101     control   ``go || stop`` stuck at 0 where ``stage_valid`` clears     proofs ``contract``, ``late``, ``empty``
 105     control   lane 11's compare stuck at 1                               sorter cases (extra bench)
@@ -400,15 +400,24 @@ result registers wrong. The bench's ``wrap`` run reads four fixed case
 folders, so the sorter cases use those folder names. The locked
 ``tests/cases`` stays as released.
 
-Survivor 21 passes the sorter cases too. Reading the lane, its only effect
-is a load of ``word_next`` in a restart cycle, in which ``next_valid`` is
-cleared, and ``next_valid`` is set again only by a take that reloads
-``word_next`` in the same cycle, so the extra load is never read. Survivor
-11 leaves one valid bit of a configuration stage without its reset. Its
-input comes from a stage that the reset clears, and every reset lasts at
+Survivor 21 passes the sorter cases too. It now has a proof, task ``take``
+of ``make mutant-proofs``. The lane with the survivor's patch runs in the
+half-cycle clock model from reset, with ``scan_en`` free. In it,
+``word_next`` equals a copy loaded through the design's own gate whenever
+``next_valid`` is set. A restart clears ``next_valid``, and only a take that
+reloads ``word_next`` in the same cycle sets it again, so the extra load is
+never read. The rest of the argument is read off the RTL: ``take`` with
+``restart`` high reaches only the gate of ``word_next``, and ``word_next`` is
+read only into ``word_now`` with ``next_valid`` set. The task proves in 2 s.
+On a copy whose restart leaves ``next_valid`` set, it fails in 3 s at step
+13. A miter of the whole lane against the survivor was still open after 20
+minutes and was dropped.
+
+Survivor 11 leaves one valid bit of a configuration stage without its reset.
+Its input comes from a stage that the reset clears, and every reset lasts at
 least 500 ns with the clock running (*Badgerhole-ACQ interface*, Resets), so
-the bit is clear long before the reset ends. Neither has a proof yet, and
-the sign-off counts both.
+the bit is clear long before the reset ends. It has no proof, and the
+sign-off counts both 11 and 21.
 
 The mutant proofs of release 1.0.1 cut the clock gate out as a black box,
 which left every gated register on a free clock, so the proofs failed on the

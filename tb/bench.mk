@@ -54,19 +54,20 @@ bench-saturation-test: $(BENCH_DIR)/obj/bench
 	grep -q "^SUMS lane 3: 512 checked, 1 wrong" $(BENCH_DIR)/saturation_bad.log
 	@echo "the saturation run fails on the damaged case, as it must"
 
-# Proofs that four survivors of the mutation check change nothing at the ports: lane 11's sample
+# Proofs that five survivors of the mutation check change nothing at the ports: lane 11's sample
 # counter without its reset, the front end's dump flag loaded on every cycle, lane 11's PHASE write
-# select inverted, and lane 2's pipeline not cleared by a go or a stop. Each survivor is the RTL
-# with its patch from tb/proofs applied. The last takes five tasks, two on the ring node and three
-# on the core. Passes only when every task proves its property.
+# select inverted, lane 2's pipeline not cleared by a go or a stop, and lane 2's take ignoring a
+# restart. Each survivor is the RTL with its patch from tb/proofs applied. The pipeline survivor
+# takes five tasks, two on the ring node and three on the core. The take survivor's copy is renamed
+# acq_lane_take, so that its check binds to it alone. Passes only when every task proves its property.
 PROOF_DIR ?= build/proofs
 PROOF_RTL := acq_reset_sync acq_reset_flag acq_sync acq_pipe acq_gated_pipe acq_clock_gate acq_bank_sram acq_ring_node \
              acq_cfg acq_seq acq_lane acq_smp_front
 PROOF_CHECKS := cell_stubs lane_count_check lane_dump_check front_dump_check phase_select_top \
-                ring_start_check late_sums_top late_sums_lane_check
+                ring_start_check late_sums_top late_sums_lane_check lane_take_check
 # Longest first, so that the others run beside it. Alone, late takes 4 to 10 minutes, and more than
 # 20 beside the layout and the mutation check in CI, so each task may take 40.
-PROOF_TASKS := late empty phase contract count front lane ring kind
+PROOF_TASKS := late empty phase contract count front lane ring kind take
 PROOF_JOBS ?= 2
 PROOF_TIMEOUT ?= 2400
 
@@ -80,6 +81,8 @@ define proof_sources
 	patch -s -o - $(1)/src/acq_lane.sv tb/proofs/lane_count_reset.patch > $(1)/src/acq_lane_count.sv
 	patch -s -o - $(1)/src/acq_smp_front.sv tb/proofs/front_dump_load.patch > $(1)/src/acq_smp_front_dump.sv
 	patch -s -o - $(1)/src/acq_lane.sv tb/proofs/lane_stage_clear.patch > $(1)/src/acq_lane_stage.sv
+	patch -s -o - $(1)/src/acq_lane.sv tb/proofs/lane_take_restart.patch \
+	  | sed 's/^module acq_lane #(/module acq_lane_take #(/' > $(1)/src/acq_lane_take.sv
 	cp $(1)/src/acq_cfg.sv $(1)/src/acq_cfg_late.sv
 	for name in $(PROOF_CHECKS); do cp tb/proofs/$$name.sv $(1)/src/; done
 	cp tb/proofs/proof_clock.v $(1)/src/
@@ -96,8 +99,8 @@ mutant-proofs:
 # Each property must fail on a damaged copy: a counter never reloaded, a dump flag from the wrong
 # bit, a lane that takes a block without its first sample, the PHASE select inverted in lane 10,
 # whose own word is not the last of the copy, a ring node that takes START while ACTIVE and changes
-# cmd_kind while it waits for the acknowledge to fall, a loader that starts on any command, and a
-# lane that ignores a stop
+# cmd_kind while it waits for the acknowledge to fall, a loader that starts on any command, a lane
+# that ignores a stop, and a lane whose restart leaves next_valid set
 PROOF_BAD_DIR ?= build/proofs_bad
 
 mutant-proofs-test:
@@ -110,6 +113,7 @@ mutant-proofs-test:
 	sed -i 's/^\( *\)always_ff @(posedge ring_clk) begin$$/&\n\1    if (command_state == COMMAND_RELEASE) begin\n\1        cmd_kind <= KIND_CODE;\n\1    end/' $(PROOF_BAD_DIR)/src/acq_ring_node.sv
 	sed -i 's/start_request <= (kind == KIND_START) \& ~core_active;/start_request <= ~core_active;/' $(PROOF_BAD_DIR)/src/acq_cfg_late.sv
 	sed -i 's/^    end else if (stop) begin$$/    end else if (1'"'"'b0) begin/' $(PROOF_BAD_DIR)/src/acq_lane_stage.sv
+	sed -i 's/^    end else if (go || restart) begin$$/    end else if (go) begin/' $(PROOF_BAD_DIR)/src/acq_lane_take.sv
 	cd $(PROOF_BAD_DIR) && printf '%s\n' $(PROOF_TASKS) \
 	  | xargs -P $(PROOF_JOBS) -I TASK sh -c 'timeout $(PROOF_TIMEOUT) sby -f mutants.sby TASK > TASK.log 2>&1; true'
 	cd $(PROOF_BAD_DIR) && for task in $(PROOF_TASKS); do grep -E "summary: engine|failed assertion|DONE" $$task.log; done
