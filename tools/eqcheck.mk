@@ -36,10 +36,12 @@ EQ_WALL ?= 1800
 
 # Gate changed in the bad copy: the first EQ_BAD_CELL on a net named like EQ_BAD_NET becomes an
 # EQ_BAD_INTO. A gate deep in a lane gave no trace to a port and left the proof without an answer,
-# so the default sits on the report's output path, in the word select that feeds the staged word.
-EQ_BAD_CELL ?= sg13g2_nor3_1
-EQ_BAD_INTO ?= sg13g2_nand3_1
-EQ_BAD_NET ?= u_report.select
+# and a gate on the report's word select, which a port shows only after a whole search, left it
+# without an answer too, so the default sits on the ring node's input symbol, which ring_out
+# shows within a few ring cycles.
+EQ_BAD_CELL ?= sg13g2_nand2_1
+EQ_BAD_INTO ?= sg13g2_nor2_1
+EQ_BAD_NET ?= u_ring_node.in_symbol
 
 # Layout cells without a function are dropped from the copy, and the scan outputs become inner
 # wires, since the reference lacks them
