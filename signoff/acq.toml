@@ -55,6 +55,14 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# The sorter's lists are arrays inside a generate block, and each lane's tail and the peak list
+# reach other units through aliases (head_value, peak_value), whose names the RTL reader gives to
+# the registers where synthesis keeps the arrays' own. Equivalence of the final netlist with the
+# RTL (make equiv-final) proves these registers.
+[[retimed]]
+registers = ["u_sorter.*", "peak_value*", "peak_lane*", "peak_hyp*"]
+reason = "the sorter's list and peak registers are named by their aliases in the RTL reader; make equiv-final proves them"
+
 # The sorter cases, in which one lane holds nearly all of the eight peaks, run on the same bench
 # through the slots of its wrap test
 [[extra_bench]]
