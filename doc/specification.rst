@@ -858,6 +858,11 @@ the gates themselves (about 410 new gates, each clocked on every cycle: 26 a
 lane, 16 in the sorter and report and 84 in the broadcast stages), so about
 120 mW on the sustained workload.
 
+The gated layout drew 109.1 mW in the sign-off (*Badgerhole-ACQ runs*,
+power recovery, run 23), below the estimate, because the sorter and the
+broadcast stages gave more than the breakdown had shown and the 464 gates
+drew 1.7 mW.
+
 Memories
 --------
 

@@ -32,6 +32,8 @@ clocks before the clock tree. Area counts standard cells only.
 21  ring node fix, taps timed   12     sign-off      +0.116    0         +0.074    101       0      2.478 mm2
 22  release bars, 1.0.1         12     sign-off      +0.116    0         +0.074    101       0      2.478 mm2
 23  clock gating, power checks   12     sign-off      +1.055    0         +0.077    320       0      2.478 mm2
+24  release 1.1 record          12     sign-off      +1.055    0         +0.077    320       0      2.478 mm2
+25  rtl check, retimed sorter   12     sign-off      n/a       n/a       n/a       n/a       n/a    2.478 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 From run 8 on, clocks are propagated through the built tree, hold is the
@@ -56,7 +58,10 @@ overflow and cell area. Run 21 is the whole ``make signoff`` of the layout
 with the ring node fix and the timed memory taps, with the overflow and
 cell area of that layout's flow, and run 22 signs off the same layout.
 Run 23 is the first layout with the clock gating of release 1.1, with the
-sign-off's power, slack, electrical and clock checks alone (109.1 mW).
+sign-off's power, slack, electrical and clock checks alone (109.1 mW). Run
+24 is the whole ``make signoff SIGNOFF_FLAGS=--record`` of release 1.1 on a
+clean clone, which rebuilt the same layout, and run 25 its ``rtl`` check
+alone with the sorter's registers listed as retimed.
 
 Synthesis slack (runs 1 and 2) is the synthesis tool's own report with
 ideal clocks and wires by fan-out, before any repair and with a 10% late
@@ -90,5 +95,7 @@ Records:
   bank and class.
 - ``power_recovery.rst``: run 23, the clock gating of release 1.1, with the
   power of release 1.0.1's layout and the gated one, grouped the same way.
-- ``signoff.csv``: the main figures of run 21, written by the sign-off
+- ``release_1_1.rst``: runs 23 to 25, the gating plan's review, the layout
+  against release 1.0.1's, the whole sign-off and the CI time.
+- ``signoff.csv``: the main figures of run 24, written by the sign-off
   command (``--record``), which later runs are held to.
