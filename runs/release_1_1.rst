@@ -160,6 +160,18 @@ cannot pair, and run 25 (``signoff run --only rtl``) on the same layout then
 passed 6 of 6 items in 347 s. The whole sign-off has not been run again
 with the entry.
 
+Of the project's own checks in run 24, the four-state check, the cell
+audit's tests, the floorplan check, the scan flush, the equivalence of the
+final netlist, the own layout checks (with the skew listed as open), their
+failing inputs, the view check and both saturation runs passed, and
+``make equiv-final-test`` failed (below). Run 24 was stopped during ``make
+mutant-proofs`` to free the machine for the CI run below, so the mutant
+proofs, the gate checks and the reset report did not run in it. The mutant
+proofs and their damaged copies ran on the same files beside run 24's
+sign-off (all ten tasks proved, ``late`` in 25 minutes, and every damaged
+copy failed), and the gate checks and their failing input on the same RTL
+earlier in the day.
+
 Run 24 recorded its figures in ``runs/signoff.csv``. Against run 21:
 
 =====================================  =============  =============
