@@ -28,8 +28,8 @@ SYNTH_INPUTS = tools/synth.tcl tools/count_cells.py $(RTL_LIST) $(RTL_FILES) \
 
 $(SYNTH_DIR)/inputs.sha: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(SYNTH_INPUTS) > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
 	rm -rf $(SYNTH_DIR)/stages $@
