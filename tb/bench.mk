@@ -66,10 +66,11 @@ PROOF_RTL := acq_reset_sync acq_reset_flag acq_sync acq_pipe acq_gated_pipe acq_
 PROOF_CHECKS := cell_stubs lane_count_check lane_dump_check front_dump_check phase_select_top \
                 ring_start_check late_sums_top late_sums_lane_check lane_take_check
 # Longest first, so that the others run beside it. Alone, late takes 4 to 10 minutes, and more than
-# 20 beside the layout and the mutation check in CI, so each task may take 40.
+# 20 beside the layout and the mutation check in CI, and one CI run passed 34, so each task may
+# take 90.
 PROOF_TASKS := late empty phase contract count front lane ring kind take
 PROOF_JOBS ?= 2
-PROOF_TIMEOUT ?= 2400
+PROOF_TIMEOUT ?= 5400
 
 .PHONY: mutant-proofs mutant-proofs-test
 
