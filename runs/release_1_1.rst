@@ -225,6 +225,35 @@ failing copies run side by side with 40 minutes a task. A simulation of
 four threads for the sorter cases ran beside the first 15 minutes of this
 run, so it was not alone.
 
+Two more runs of ``.ci/run`` on clean clones followed. The first (commit
+``210e778``) failed at once in the layout part: the floorplan check beside
+the routing and the routing's own make both checked the synthesis stamp,
+and one removed the other's temporary file. The synthesis and hand-off
+stamps now write a file of their own for each make, as the layout stamps
+already did. Its ``late`` proof ran past 34 minutes on a core of its own
+before the run was stopped, so a task may now take 90 minutes. The second
+(commit ``553201f``) was still running when this record was written, with
+these step times so far:
+
+==============================================  ========  ======
+Step                                            Part      Time
+==============================================  ========  ======
+synthesis                                       layout    40 s
+placement                                       layout    97 s
+tree, routing, final and GDS, with the
+floorplan check and early sign-off beside       layout    633 s
+equivalence, scan flush, hand-off, views,
+picture (beside the sign-off)                   layout    249 s
+sign-off layout checks but routing, 5 cores     layout    1,033 s
+function checks (lock to mutants)               function  1,156 s
+==============================================  ========  ======
+
+The sign-off's checks of constraints, exceptions and coverage of endpoints
+take about 15 minutes even without the routing check, so the layout part
+alone is about 33 minutes (the own layout checks follow them), and CI stays
+over its 30 minutes. The ``late`` proof had run 30 minutes at the same
+point.
+
 Kit's extra DRC rules
 ---------------------
 
