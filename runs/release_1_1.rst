@@ -232,8 +232,8 @@ and one removed the other's temporary file. The synthesis and hand-off
 stamps now write a file of their own for each make, as the layout stamps
 already did. Its ``late`` proof ran past 34 minutes on a core of its own
 before the run was stopped, so a task may now take 90 minutes. The second
-(commit ``553201f``) was still running when this record was written, with
-these step times so far:
+(commit ``553201f``) passed, with an empty HOME and nothing else running,
+in 2,345 s (39 minutes), with these step times:
 
 ==============================================  ========  ======
 Step                                            Part      Time
@@ -245,14 +245,17 @@ floorplan check and early sign-off beside       layout    633 s
 equivalence, scan flush, hand-off, views,
 picture (beside the sign-off)                   layout    249 s
 sign-off layout checks but routing, 5 cores     layout    1,033 s
+routing check, its own sign-off run, 2 cores    layout    1,573 s
+own layout checks, after the other checks       layout    296 s
 function checks (lock to mutants)               function  1,156 s
+mutant proofs and their damaged copies          own       1,968 s
+gate checks and their failing input             own       311 s
+whole run (``make ci``)                                   2,344 s
 ==============================================  ========  ======
 
-The sign-off's checks of constraints, exceptions and coverage of endpoints
-take about 15 minutes even without the routing check, so the layout part
-alone is about 33 minutes (the own layout checks follow them), and CI stays
-over its 30 minutes. The ``late`` proof had run 30 minutes at the same
-point.
+The routing check took 26 minutes in its own run, beside the other
+checks, and bounds the layout part (about 39 minutes). The mutant proofs
+took 33 minutes. CI stays over its 30 minutes.
 
 Kit's extra DRC rules
 ---------------------
