@@ -41,7 +41,7 @@ $(eval $(call content_stamp,place,$(ACQ_BUILD)/2_floorplan.odb $(PNR_COMMON) $(A
 $(eval $(call content_stamp,cts,$(ACQ_BUILD)/3_place.odb $(PNR_COMMON) flow/cts.tcl tools/hooks/cts.tcl))
 $(eval $(call content_stamp,grt,$(ACQ_BUILD)/4_cts.odb $(PNR_COMMON) flow/global_route.tcl))
 $(eval $(call content_stamp,route,$(ACQ_BUILD)/5_1_grt.odb $(PNR_COMMON) flow/detail_route.tcl))
-$(eval $(call content_stamp,eco,$(ACQ_BUILD)/5_2_route.odb $(PNR_COMMON) flow/eco.tcl flow/extract.tcl))
+$(eval $(call content_stamp,eco,$(ACQ_BUILD)/5_2_route.odb $(PNR_COMMON) flow/eco.tcl flow/extract.tcl tools/hooks/clock_repair.tcl))
 $(eval $(call content_stamp,final,$(ACQ_BUILD)/5_3_eco.odb $(PNR_COMMON) flow/final.tcl flow/extract.tcl))
 
 $(ACQ_BUILD)/2_floorplan.odb $(ACQ_BUILD)/2_floorplan.def &: $(STAMPS)/floorplan.sha
