@@ -1,4 +1,4 @@
-# ECO on the routed design: timing repaired on extracted parasitics, and only what it touched routed again
+# ECO on the routed design: clock trees evened out and timing repaired on extracted parasitics, and only what they touched routed again
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
@@ -24,6 +24,15 @@ proc timing_summary {title} {
 
 extract
 timing_summary "Routed, extracted"
+
+# Clock trees evened out on the routed, extracted wires, where the layout tool has a command for it
+# in tools/hooks, before the timing repair below pads hold for the trees as they then stand
+set hook [file join [file dirname [info script]] .. tools hooks clock_repair.tcl]
+if {[file exists $hook]} {
+  source $hook
+  extract
+  timing_summary "Clock trees evened out, extracted"
+}
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1 -endpoint_path_count 1]]
 set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1 -endpoint_path_count 1]]
 set slew_misses [sta::max_slew_violation_count]
