@@ -1072,6 +1072,24 @@ over 0.28 ns and needed about 2,400 hold cells. The runs are in
 *Badgerhole-ACQ runs*, clock tree. The sample and ring clocks get small
 trees of their own from their pins at the west and east ends.
 
+The builder balances the tree on estimated wires. With the clock gates of
+release 1.1 the tree is two levels deeper (about 2.3 ns to the registers),
+and once routed its long nets to the east carried up to a third more
+capacitance than estimated, while the long trunks to the west, on the upper
+layers, had less resistance. The east end's registers then came about
+0.2 ns after the west end's, and the core clock's registers spread over
+0.39 ns against the limit of 0.35 ns. The ECO stage therefore evens out the
+routed trees before its timing repair: the layout tool resizes tree cells
+(and may add some), routes what changed and extracts again, round by round,
+and keeps a round only where the skew falls. The registers then spread over
+0.27 ns by the sign-off's extraction, and the tree's mean insertion delay
+grows by about 0.26 ns, as the repair makes many of the tree's cells
+smaller. The memories' taps stay as the tree stage placed them, so their
+lead on their lanes grows to 1.19 to 1.35 ns at the slow corner, inside the
+window that the clock report checks (0.8 to 1.4 ns), and the hold repair
+that follows pads for the tree as it then stands. The runs are in
+*Badgerhole-ACQ runs*, release 1.1, run 26.
+
 Reset trees
 ~~~~~~~~~~~
 

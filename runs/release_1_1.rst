@@ -197,6 +197,76 @@ and the proof ended without an answer instead of with a difference. The
 damaged gate now sits on the ring node's input symbol, and the test then
 failed the copy as it must (not equivalent, 239 s).
 
+Run 26: the routed clock trees evened out
+-----------------------------------------
+
+The core clock's skew (0.392 ns in runs 23 and 24) is the third attempt's
+subject. The first two bounded the tree builder's skew more tightly (0.07
+and 0.05 ns), which gave the same tree. For the third, the register clock
+arrivals were read at each stage, by the own clock report's rule (the mean
+of the early and late arrival at the slow corner):
+
+=============================================  =======  =======  =======
+Stage of the run 23 layout                     Min      Max      Skew
+=============================================  =======  =======  =======
+Tree built, wires estimated                    2.175    2.312    0.137
+Memory taps hung on, estimated                 2.235    2.376    0.141
+After the tree stage's repair, estimated       2.238    2.380    0.142
+Routed, the flow's extraction                  2.135    2.527    0.392
+=============================================  =======  =======  =======
+
+The tree was balanced until it was routed. By 400 um strips, the routed
+arrivals less the estimated ones ran from -0.09 ns at the west end to
++0.12 ns at the east end. Along the latest path (to the sorter's noise sum)
+the net that feeds the east half's branch carried 0.368 pF once routed
+against 0.276 pF estimated, and the buffer behind it took 0.40 ns for
+0.27 ns; along the earliest (lane 0's fetch address) every trunk stage was
+a little faster than estimated, since its long wires lie on Metal4 and
+Metal5, whose resistance is a quarter to a half of the estimate's. The
+clock nets over 400 um carried 1.09 ohm/um against the estimate's 2.49, and
+those under 50 um 5.2 ohm/um, mostly in vias. No single wire value fixes
+both ends, so the tree is now evened out where the wires are known: the ECO
+stage runs the layout tool's routed clock repair (``tools/hooks``) before its
+timing repair, which may resize and add tree cells, and routes what changed
+and extracts again, in four rounds. The flow's extraction then read 0.258 ns.
+
+Run 26 is ``signoff run --only power,slack,electrical,clocks`` on that
+layout (commit ``197b92a``), followed by ``make own-checks`` on its
+parasitics and ``make check-views``. Everything passed::
+
+    PASS  power        5 of 5 items passed, 950 s
+    PASS  electrical   19 of 19 items passed, 1000 s
+    PASS  slack        39 of 39 items passed, 1004 s
+    PASS  clocks       22 of 22 items passed, 1478 s
+    figures: power_mw=106.23 period_ns=7.692 setup_slack_ns=0.91819 hold_slack_ns=0.072993
+
+=====================================  =============  =============
+Figure                                 Run 24         Run 26
+=====================================  =============  =============
+Power, sustained workload              109.1 mW       106.2 mW
+Setup slack, ``func``, slow corner     +1.055 ns      +0.918 ns
+Hold slack, fast corner                +0.077 ns      +0.073 ns
+Core clock skew, own check             0.392 ns       0.266 ns
+Core clock, mean arrival (slow)        2.230 ns       2.493 ns
+Memory clock lead, slow corner         1.06 to 1.26   1.19 to 1.35
+Memory clock lead, fast corner         0.47 ns        0.47 ns
+Hold cells                             1,006          1,006
+Clock tree cells of ``clk``            n/r            6,833
+=====================================  =============  =============
+
+The own skew and lead figures are the own clock report's on the sign-off's
+parasitics. The tree came out about 0.26 ns later on average, and the
+memories' taps, which stay where the tree stage put them, lead their lanes
+by that much more, inside the window of 0.8 to 1.4 ns. Power fell by
+2.9 mW: the repair added no cell but made many smaller. Of the 7,231
+buffers of the three clocks' trees and the memories' taps, 501 were
+``sg13g2_buf_16``, 732 ``buf_8``, 2,953 ``buf_4`` and 3,045 ``buf_2`` before
+it, and 116, 463, 880 and 5,772 after. The largest clock slew at a register
+is 72 ps at the typical corner, against the sign-off's 150 ps. The
+ECO found no setup or hold miss after the repair, so the hold cells are
+those of the tree stage. ``signoff/pending`` is empty of rows, and the
+pending file is removed.
+
 Continuous integration
 ----------------------
 
@@ -260,6 +330,7 @@ took 33 minutes. CI stays over its 30 minutes.
 Kit's extra DRC rules
 ---------------------
 
-The extra rules were not run on release 1.1's layout. They take about four
-and a half hours on one core, and must start first in a session with
-nothing heavy beside them.
+``signoff run signoff/acq_extra_rules.toml --only drc -D
+layout=LAYOUT`` started on a copy of run 26's DEF and GDS as the first long
+job of its session, with only run 26's short sign-off beside it (on cores of
+its own) for the first half hour.
