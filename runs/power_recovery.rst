@@ -17,6 +17,9 @@ On the release 1.1 layout (run 23) the sign-off's power check reads
 timer reads 97.13 mW, down from 150.01 mW. The plan expected about 120 mW.
 Run 23 ran only the sign-off's power, slack, electrical and clock checks
 on that layout. The release's whole sign-off is recorded in the runs table.
+The tables below are run 23's. The later layout of run 26, whose routed
+clock trees are evened out with smaller tree cells for the skew limit,
+reads 106.23 mW by the sign-off; the breakdown was not run on it.
 
 Runs and inputs
 ---------------
