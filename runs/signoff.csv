@@ -3,16 +3,16 @@ acq,bench_blocks_dropped,0
 acq,bench_report_latency_cycles,1226
 acq,bench_search_end_ns,150854
 acq,bench_search_start_ns,59054
-acq,cell_area_um2,2.47813e+06
+acq,cell_area_um2,2.44897e+06
 acq,core_area_um2,6.61829e+06
 acq,die_area_um2,6.71238e+06
 acq,excepted_endpoints,52658
 acq,exceptions,21
-acq,hold_slack_ns,0.077064
+acq,hold_slack_ns,0.072993
 acq,max_delays_ns,7.692
 acq,period_ns,7.692
-acq,power_mw,109.111
-acq,setup_slack_ns,1.0551
+acq,power_mw,106.229
+acq,setup_slack_ns,0.918186
 acq,synth_cells,94340
 acq,timed_endpoints,150687
-acq,wire_length_um,9.20949e+06
+acq,wire_length_um,9.22454e+06
