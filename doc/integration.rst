@@ -184,26 +184,27 @@ corner (1.08 V, 125 C) and the minimum at the fast corner (1.32 V, -40 C).
 ============  ======  =========  ========  =========  ========
 Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)
 ============  ======  =========  ========  =========  ========
-``clk``       slow    22,761     2.051     2.230      2.443
-``clk``       fast    22,761     0.938     1.017      1.123
-``smp_clk``   slow    795        0.873     0.901      0.920
-``smp_clk``   fast    795        0.364     0.396      0.405
-``ring_clk``  slow    1,080      0.970     0.991      1.007
-``ring_clk``  fast    1,080      0.433     0.440      0.451
+``clk``       slow    22,761     2.276     2.424      2.533
+``clk``       fast    22,761     0.982     1.051      1.128
+``smp_clk``   slow    795        0.886     0.903      0.920
+``smp_clk``   fast    795        0.369     0.396      0.405
+``ring_clk``  slow    1,080      0.975     0.990      0.999
+``ring_clk``  fast    1,080      0.433     0.440      0.450
 ============  ======  =========  ========  =========  ========
 
 These figures are release 1.1's, from ``make clock-arrivals``
-(``flow/clock_arrivals.tcl``) on the layout of run 23, which reads the
-hand-off SPEF and constraints in the timer. The clock gates of release 1.1
-made the core clock's tree about 0.45 ns deeper than release 1.0.1's (1.771
-ns mean at the slow corner). The port budgets count from the mean arrival
+(``flow/clock_arrivals.tcl``) on the layout of runs 26 to 28, which reads
+the hand-off SPEF and constraints in the timer. The clock gates of release
+1.1 made the core clock's tree about 0.45 ns deeper than release 1.0.1's
+(1.771 ns mean at the slow corner), and evening out the routed tree for its
+skew limit added about 0.19 ns more. The port budgets count from the mean arrival
 (`Port budgets`_), so the chip sees the same budgets at the pins.
 
 Counted from the input of the closure's ``sg13g2_buf_8`` driver instead,
-each mean is 0.05 to 0.11 ns larger at the slow corner. The 13 SRAM clock
+each mean is 0.02 to 0.11 ns larger at the slow corner. The 13 SRAM clock
 pins are taken off the tree and arrive early on purpose (*Badgerhole-ACQ
-specification*, Memories), at 0.956 to 1.102 ns at the slow corner and 0.451
-to 0.540 ns at the fast corner. These arrivals are estimates, because they
+specification*, Memories), at 1.062 to 1.216 ns at the slow corner and 0.492
+to 0.569 ns at the fast corner. These arrivals are estimates, because they
 rest on the SRAMs' Liberty models.
 
 The Liberty views carry the whole tree as ``min_clock_tree_path`` and
