@@ -201,7 +201,7 @@ skew limit added about 0.19 ns more. The port budgets count from the mean arriva
 (`Port budgets`_), so the chip sees the same budgets at the pins.
 
 Counted from the input of the closure's ``sg13g2_buf_8`` driver instead,
-each mean is 0.02 to 0.11 ns larger at the slow corner. The 13 SRAM clock
+each mean is 0.05 to 0.11 ns larger at the slow corner. The 13 SRAM clock
 pins are taken off the tree and arrive early on purpose (*Badgerhole-ACQ
 specification*, Memories), at 1.062 to 1.216 ns at the slow corner and 0.492
 to 0.569 ns at the fast corner. These arrivals are estimates, because they
