@@ -267,6 +267,44 @@ ECO found no setup or hold miss after the repair, so the hold cells are
 those of the tree stage. ``signoff/pending`` is empty of rows, and the
 pending file is removed.
 
+Run 27: the whole sign-off from a clean clone
+---------------------------------------------
+
+Run 27 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+``cf41dab`` (run 26's layout scripts, with the new views committed). It
+rebuilt the block: the final DEF equals run 26's byte for byte, and the GDS
+differs only in the dates of its library and cell headers. The make ran
+beside the kit's extra DRC rules (below), on cores of its own. Its sign-off
+run was killed by the kernel for want of memory after its power check, with
+four DRC decks beside it in about 20 GB; the DRC run went on. The rest of
+the make ran to its end, and every own check and failing input passed: the
+four-state reset check, the cell audit's tests (15 of 15), the floorplan
+check (47 of 47), the scan flush of 8 chains and 24,636 registers, the
+equivalence of the final netlist (and its damaged copy, not equivalent), the
+own layout checks and their failing inputs, the view check, the ten mutant
+proofs and their damaged copies, the gate checks (and their failure on
+release 1.0.1's RTL), the reset report and both saturation runs.
+
+The sign-off then ran again alone in the same clone, as ``signoff run
+signoff/acq.toml --record -j 10``, once only two DRC decks were left
+(about 9 GB)::
+
+    PASS  rtl          6 of 6 items passed, 2408 s
+    PASS  routing      6 of 6 items passed, 2602 s
+    PASS  ir           2 of 2 items passed, 2922 s
+    PASS  gatesim      24 of 24 items passed, 2988 s
+    PASS  drc          3 of 3 items passed, 2993 s
+    PASS  lvs          11 of 11 items passed, 3048 s
+    PASS  mutants      2 of 2 items passed, 3429 s
+    SIGNOFF PASS acq: 30 passed; not applicable: frozen, levels, faults, record
+
+Every other check passed too, ``lock`` against the locked files included.
+The mutation check caught 27 of 30 and 19 of 20 (90% and 95%), 86.7% and
+85% by the locked bench alone, with the same survivors as run 24 (4, 11, 21
+and 101). Coverage is 98.8% of lines and 98.9% of branches. Static IR drop
+is 0.052% on VDD and 0.083% on VSS. The figures are in
+``runs/signoff.csv``.
+
 Continuous integration
 ----------------------
 
