@@ -36,6 +36,7 @@ clocks before the clock tree. Area counts standard cells only.
 25  rtl check, retimed sorter   12     sign-off      n/a       n/a       n/a       n/a       n/a    2.478 mm2
 26  routed clock trees evened  12     sign-off      +0.918    0         +0.073    320       0      2.449 mm2
 27  release 1.1 record         12     sign-off      +0.918    0         +0.073    320       0      2.449 mm2
+28  release bars, 1.1         12     sign-off      +0.918    0         +0.073    320       0      2.449 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 From run 8 on, clocks are propagated through the built tree, hold is the
@@ -70,7 +71,8 @@ global route stage's, as before, and the repair's own incremental routes
 left 332 to 334 tracks over, all with free tracks. Run 27 is the whole
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone, which rebuilt run
 26's layout; its sign-off ran a second time alone on the same build after
-the first was killed for want of memory.
+the first was killed for want of memory. Run 28 signs off the same build
+with the release bars.
 
 Synthesis slack (runs 1 and 2) is the synthesis tool's own report with
 ideal clocks and wires by fan-out, before any repair and with a 10% late

@@ -305,6 +305,28 @@ and 101). Coverage is 98.8% of lines and 98.9% of branches. Static IR drop
 is 0.052% on VDD and 0.083% on VSS. The figures are in
 ``runs/signoff.csv``.
 
+Run 28: the release bars
+------------------------
+
+Run 28 is ``signoff run signoff/acq.toml --release -j 10`` on run 27's
+clone and build, after the record, with the kit's last extra DRC deck on
+cores of its own beside it. It passed::
+
+    PASS  routing      6 of 6 items passed, 2417 s
+    PASS  drc          3 of 3 items passed, 2709 s
+    PASS  rtl          6 of 6 items passed, 2723 s
+    PASS  lvs          11 of 11 items passed, 2775 s
+    PASS  gatesim      24 of 24 items passed, 2885 s
+    PASS  mutants      2 of 2 items passed, 3186 s
+    PASS  ir           2 of 2 items passed, 3229 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS acq: 31 passed; not applicable: frozen, levels, faults
+
+At the release the mutation check counts the locked bench alone: 26 of 30
+and 17 of 20 (86.7% and 85%, bars 85% and 70%). Every figure equals run
+27's record. ``v1.1`` is set on the commit whose README shows these runs;
+its RTL, constraints and layout scripts are those of commit ``cf41dab``.
+
 Continuous integration
 ----------------------
 
@@ -369,6 +391,35 @@ Kit's extra DRC rules
 ---------------------
 
 ``signoff run signoff/acq_extra_rules.toml --only drc -D
-layout=LAYOUT`` started on a copy of run 26's DEF and GDS as the first long
-job of its session, with only run 26's short sign-off beside it (on cores of
-its own) for the first half hour.
+layout=LAYOUT`` started at 21:50 on a copy of run 26's DEF and GDS, which
+equal run 27's rebuilt layout (the GDS but for its header dates), as the
+first long job of its session. Only run 26's short sign-off ran beside it
+for its first half hour, on cores of its own. From then on, runs 27 and 28
+ran beside it on other cores, and the first of them ran the machine out of
+memory (above); the DRC run was not the process killed. It runs four decks
+at a time. By the deck's own log lines (time, and memory at its end):
+
+=============================================  =======  ========  ===========
+Deck                                           Markers  Time (s)  Memory (GB)
+=============================================  =======  ========  ===========
+Main rules, front end                          0        1,875     4.4
+Main rules, back end                           0        1,765     3.7
+Main rules, wells                              0        950       2.3
+Extra: LU.a                                    0        1,748     1.8
+Extra: LU.d                                    0        4,125     2.5
+Extra: LU.d1                                   0        3,582     2.9
+Extra: LU.c, LU.c1                             0        9,352     4.2
+Extra: 90 rules of the fifth deck (M1 and up)  0        1,805     4.5
+Extra: 181 rules (NW, pSD, CntB, Seal, Pad,    0        16,720    6.2
+MIM, devices and others)
+=============================================  =======  ========  ===========
+
+Every deck ended with no marker, and the run passed::
+
+    PASS  drc          3 of 3 items passed, 17568 s
+    SIGNOFF PARTIAL acq (not signed off): 1 passed; not run: lock, design, ...
+
+The last deck ran 4 h 39 min on one core (4 h 18 min on release 1.0's
+layout with less beside it), within its 300 minutes; a one-minute ``ps``
+sampler saw it at 7.7 GB at most. The density rules were not checked, as
+the note says, and the SRAMs are the kit's black boxes.
