@@ -112,7 +112,10 @@ Word     Bits        Content
 =======  ==========  ==========================================================
 
 Peaks are numbered i = 0 to 7 from the strongest. The noise sum is the sum
-of all ``LANES`` x 512 final noncoherent sums.
+of all ``LANES`` x 512 final noncoherent sums less the eight sums that the
+report names as peaks (see `Arithmetic`_). It is never negative, since the
+peaks are among the sums. Release 1.1 and earlier sent the sum of all
+``LANES`` x 512 sums, peaks included.
 
 A search counts as active from the START until the last word of its report
 transfers. Once the header has been presented, the packet always completes,
@@ -341,6 +344,12 @@ Ranking. After the last block, which is always a dump, the peaks are the
 eight (lane, h) with the largest N. Equal sums rank by lower lane, then lower
 hypothesis. The code phase of peak (l, h) at the first sample of the first
 block is ``P_l + h`` samples.
+
+Noise sum. ``NOISE`` is the sum of the final N over every lane and
+hypothesis, less the N of the eight peaks, as a 40-bit unsigned number. Ties
+do not change it, because a tie at the eighth place swaps equal values. For
+example, with 12 lanes whose sums are all 100 except one of 5,000, the peaks
+are 5,000 and seven sums of 100, and ``NOISE`` is 6,136 x 100 = 613,600.
 
 Resets
 ------
