@@ -43,9 +43,9 @@ ECO_PNR_ENV = DESIGN_NAME=acq \
   ECO_NETLIST=$(ECO_NETLIST)
 
 $(eval $(call eco_stamp,update,$(ACQ_BUILD)/6_final.odb $(ECO_NETLIST) $(PNR_COMMON) flow/eco_update.tcl \
-  flow/extract.tcl tools/hooks/netlist_update.tcl))
+  flow/extract.tcl tools/hooks/netlist_update.tcl tools/hooks/eco_route.tcl))
 $(eval $(call eco_stamp,repair,$(ECO_DIR)/eco_update.odb $(PNR_COMMON) flow/eco_repair.tcl flow/extract.tcl \
-  tools/hooks/eco_setup_repair.tcl))
+  tools/hooks/eco_setup_repair.tcl tools/hooks/eco_route.tcl))
 
 $(ECO_DIR)/eco_update.odb $(ECO_DIR)/eco_cells.txt $(ECO_DIR)/eco_nets.txt &: $(ECO_STAMPS)/update.sha
 	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
