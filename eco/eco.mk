@@ -7,7 +7,7 @@
 
 ECO_DIR ?= build/eco
 ECO_TREE = $(ECO_DIR)/tree
-ECO_PATCHES = eco/rtl_sorter.patch eco/model.patch eco/tb_gate_checks.patch
+ECO_PATCHES = eco/rtl_sorter.patch eco/model.patch eco/tb_gate_checks.patch eco/tb_removal_ends.patch
 ECO_EXPECTED = report\.hex|ring\.hex
 ECO_COPIED = $(sort $(shell find rtl model tests -type f -not -name '*.pyc') $(wildcard tb/*.sv tb/*.py))
 ECO_TREE_INPUTS = $(ECO_PATCHES) eco/eco.mk $(ECO_COPIED)
@@ -29,6 +29,7 @@ $(ECO_TREE)/applied: $(ECO_DIR)/tree.sha
 	  patch -d $(ECO_TREE) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	sed -e 's|^rtl/|$(ECO_TREE)/rtl/|' rtl/files.f > $(ECO_TREE)/rtl/files.f
+	rm -f $(ECO_TREE)/rtl/*.orig $(ECO_TREE)/tb/*.orig
 	python3 $(ECO_TREE)/model/make_cases.py --lanes $(LANES) --out $(ECO_TREE)/tests/cases --quiet
 	python3 $(ECO_TREE)/model/make_sorter_cases.py --out $(ECO_TREE)/tests/cases_sorter --quiet
 	changed=$$(diff -rq tests $(ECO_TREE)/tests | grep -v -E '/($(ECO_EXPECTED)) differ$$' || true); \
@@ -63,7 +64,7 @@ $(ECO_NETLIST) $(ECO_CHAINS) &: $(ECO_SYNTH_DIR)/acq.v $(ACQ_BUILD)/6_final.v $(
 ECO_MAKE = $(MAKE) --no-print-directory ACQ_BUILD=$(ECO_DIR) ACQ_NETLIST=$(ECO_NETLIST) \
   ACQ_RTL_LIST=$(ECO_TREE)/rtl/files.f -o $(ECO_DIR)/5_3_eco.odb
 
-.PHONY: eco eco-final eco-handoff
+.PHONY: eco eco-final eco-handoff eco-views
 
 eco: $(ECO_DIR)/5_3_eco.odb
 
@@ -72,6 +73,18 @@ eco-final: $(ECO_DIR)/5_3_eco.odb
 
 eco-handoff: eco-final
 	$(ECO_MAKE) handoff
+
+# Picture of the ECO's cells on its final layout, for the run record
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/6_final.def flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/6_final.def CELLS=$(ECO_DIR)/eco_cells_final.txt \
+	  IMAGE=$(ECO_DIR)/eco_cells.png $(or $(OPENROAD),openroad) -gui -exit -no_init -no_splash flow/eco_picture.tcl \
+	  > $(ECO_DIR)/logs/eco_picture.log 2>&1
+	grep "^ECO cells" $(ECO_DIR)/logs/eco_picture.log
+
+# views/ holds the ECO's abstract and timing views, since release 1.2 is what the neighbours read
+eco-views: eco-handoff
+	$(ECO_MAKE) views
 
 # The release's own checks on the ECO: equivalence of its final netlist with the patched RTL, the
 # scan flush through every chain, the four-state check of the patched RTL, the clock gate checks
@@ -121,8 +134,52 @@ eco-check-views:
 # All of them, each run and the target failing if any did
 eco-checks:
 	status=0; \
-	for target in eco-xcheck eco-xcheck-test eco-gate-checks eco-scan-flush eco-scan-flush-test eco-equiv \
-	  eco-equiv-test eco-own-checks eco-check-views; do \
+	for target in eco-xcheck eco-xcheck-test eco-gate-checks eco-bench-ends eco-bench-ends-test eco-scan-flush \
+	  eco-scan-flush-test eco-equiv eco-equiv-test eco-own-checks eco-check-views; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	exit $$status
+
+# Ends of a search across the peak removal: ABORT, each reset alone and a START behind an ABORT,
+# swept one core cycle a step, in a bench run of its own on the patched copy (about 2 minutes).
+# The test copy's clear no longer stops the removal, which the restart sweep must see.
+ECO_ENDS_DIR = $(ECO_DIR)/removal_ends
+ECO_ENDS_SWEEPS = abort sample_reset core_reset ring_reset restart
+ECO_ENDS_BENCH = $(addprefix $(ECO_TREE)/tb/,acq_tb_pkg.sv acq_tb_if.sv acq_removal_ends_tb.sv)
+
+# Build from the RTL folder $(1) into $(2)
+define eco_ends_build
+	mkdir -p $(2)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module acq_removal_ends_tb -I$(ECO_TREE)/tb -I$(1) $(BENCH_MODELS) \
+	  $$(sed -e 's/\#.*//' -e 's|$(ECO_TREE)/rtl/|$(1)/|' $(ECO_TREE)/rtl/files.f) $(ECO_ENDS_BENCH) \
+	  --Mdir $(2)/obj -o bench -j 3 > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+.PHONY: eco-bench-ends eco-bench-ends-test
+
+eco-bench-ends: $(ECO_TREE)/applied
+	$(call eco_ends_build,$(ECO_TREE)/rtl,$(ECO_ENDS_DIR))
+	for sweep in $(ECO_ENDS_SWEEPS); do \
+	  $(ECO_ENDS_DIR)/obj/bench +test=$$sweep +cases=$(ECO_TREE)/tests/cases +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(ECO_ENDS_DIR)/$$sweep.log 2>&1 & \
+	done; wait
+	status=0; for sweep in $(ECO_ENDS_SWEEPS); do \
+	  grep -E "sweep|^ERROR|^BENCH" $(ECO_ENDS_DIR)/$$sweep.log | head -8; \
+	  grep -q "^BENCH PASS" $(ECO_ENDS_DIR)/$$sweep.log || { echo "FAILED: $$sweep sweep"; status=1; }; \
+	done; exit $$status
+
+eco-bench-ends-test: $(ECO_TREE)/applied
+	rm -rf $(ECO_ENDS_DIR)_bad
+	mkdir -p $(ECO_ENDS_DIR)_bad
+	cp -r $(ECO_TREE)/rtl $(ECO_ENDS_DIR)_bad/rtl
+	sed -i "/Peak removal steps/,/end else if (clear) begin/ s/end else if (clear) begin/end else if (1'b0) begin/" \
+	  $(ECO_ENDS_DIR)_bad/rtl/acq_sorter.sv
+	! cmp -s $(ECO_TREE)/rtl/acq_sorter.sv $(ECO_ENDS_DIR)_bad/rtl/acq_sorter.sv
+	$(call eco_ends_build,$(ECO_ENDS_DIR)_bad/rtl,$(ECO_ENDS_DIR)_bad)
+	$(ECO_ENDS_DIR)_bad/obj/bench +test=restart +cases=$(ECO_TREE)/tests/cases +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ECO_ENDS_DIR)_bad/restart.log 2>&1 || true
+	grep -E "^ERROR|^BENCH" $(ECO_ENDS_DIR)_bad/restart.log | head -5
+	! grep -q "^BENCH PASS" $(ECO_ENDS_DIR)_bad/restart.log
+	grep -q "^ERROR" $(ECO_ENDS_DIR)_bad/restart.log
+	@echo "the removal ends bench fails when a clear does not stop the removal, as it must"

@@ -96,11 +96,19 @@
      end
    end
  
-@@ -292,4 +325,7 @@
+@@ -292,4 +325,15 @@
    assert property (@(posedge clk) disable iff (!core_rst_n) !(draining && nc_valid != '0));
    assert property (@(posedge clk) disable iff (!core_rst_n) (nc_valid != '0) |=> (nc_valid & $past(nc_valid)) == '0);
  
 +  // The peaks hold, and the sum stages carry nothing, while the peaks leave the total
-+  assert property (@(posedge clk) disable iff (!core_rst_n) removing |-> !draining && nc_valid == '0 && round_next == '0);
++  assert property (@(posedge clk) disable iff (!core_rst_n)
++                   (removing || round_negative || remove_carry) |-> !draining && nc_valid == '0 && round_next == '0);
++
++  // Done comes only after the last carry, and from then on the results change only after a sum, a
++  // clear or a step of the merge or the removal
++  assert property (@(posedge clk) disable iff (!core_rst_n) done |-> !removing && !round_negative && !remove_carry);
++  assert property (@(posedge clk) disable iff (!core_rst_n)
++                   $changed({noise, peak_value}) |-> $past(clear || nc_valid != '0 || noise_busy != '0 || draining
++                                                           || removing || round_negative || remove_carry));
 +
  endmodule

@@ -109,8 +109,25 @@ dict for {name net} $changed_nets {
   }
 }
 puts "Repair: $repaired cells new or changed, [dict size $changed_nets] nets routed again"
+
+# Every cell that the ECO added, for the record and its picture
+set list [open $::env(RESULTS_DIR)/eco_cells_final.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $eco_cells $name] || ![dict exists $before $name]} {
+    puts $list $name
+  }
+}
+close $list
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 64 -verbose 0
+# The changed nets in detail, where the layout tool can keep the other wires in place
+set ::eco_drc_report $::env(REPORTS_DIR)/eco_repair_drc.rpt
+set hook [file join [file dirname [info script]] .. tools hooks eco_route.tcl]
+if {[file exists $hook]} {
+  source $hook
+} else {
+  detailed_route -output_drc $::eco_drc_report -droute_end_iter 64 -verbose 0
+}
 
 extract_corners $::env(RESULTS_DIR)/eco_repair
 timing_summary "Repaired, routed, extracted"

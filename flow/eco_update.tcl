@@ -46,6 +46,47 @@ if {![file exists $hook]} {
 }
 source $hook
 
+# The update joins a new flop's reset and scan enable to the roots of their trees, which are
+# functionally the same nets. Each new flop takes instead the nets of the released flop ahead of it
+# in its chain, so that it hangs on a leaf of each tree, next to that flop.
+set scan_flops {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
+proc scan_driver {inst} {
+  set net [[$inst findITerm SCD] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no driver on the scan input of [$inst getName]"
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]] || [[$inst getMaster] getName] ni $scan_flops} continue
+  set source [scan_driver $inst]
+  while {![dict exists $released [$source getName]]} {
+    if {[[$source getMaster] getName] ni $scan_flops} {
+      error "the scan input of [$inst getName] comes from [$source getName], not from a flop"
+    }
+    set source [scan_driver $source]
+  }
+  if {[[$source getMaster] getName] ni $scan_flops} {
+    error "the scan input of [$inst getName] comes from [$source getName], not from a flop"
+  }
+  # The reset trees are dont-touch, which also bars new connections
+  foreach pin {RESET_B SCE} {
+    set net [[$source findITerm $pin] getNet]
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    set held [list [$net isDoNotTouch] [$old isDoNotTouch]]
+    $net setDoNotTouch 0
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch [lindex $held 0]
+    $old setDoNotTouch [lindex $held 1]
+  }
+  puts "New flop [$inst getName] takes the reset and scan enable nets of [$source getName]"
+}
+
 # New cells into free sites, released ones held
 detailed_placement
 check_placement -verbose
@@ -108,7 +149,14 @@ puts $list [join $rerouted "\n"]
 close $list
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_update_drc.rpt -droute_end_iter 64 -verbose 0
+# The changed nets in detail, where the layout tool can keep the other wires in place
+set ::eco_drc_report $::env(REPORTS_DIR)/eco_update_drc.rpt
+set hook [file join [file dirname [info script]] .. tools hooks eco_route.tcl]
+if {[file exists $hook]} {
+  source $hook
+} else {
+  detailed_route -output_drc $::eco_drc_report -droute_end_iter 64 -verbose 0
+}
 
 # Released cells free again for the repair stage, which holds them by itself
 foreach inst [$block getInsts] {
