@@ -20,7 +20,16 @@ by a reviewer who had only the requirements and the specification, which
 gave G1 to G5. That reviewer also worked the gating through every group's
 enable against the data flow, the five-cycle accumulation loop, the early
 gate clock against the enables at the slow corner, each domain's reset
-alone, and scan shift and capture, and found those cases held. Every finding was fixed
+alone, and scan shift and capture, and found those cases held. For release
+1.2 the plan of the noise sum change (*Release 1.2: noise sum without the
+peaks*) was reviewed the same way, by a reviewer who had only the
+requirements, that plan with its RTL patch and the interface sections it
+cites, which gave E1 to E5. The bench run that E4 asked for then found E6. That reviewer worked the subtraction while the
+peak list or the total could still change, ties at and below the eighth
+peak, every end of a search during the subtraction, the ring's snapshot,
+saturated sums, scan shift and each reset alone, partly in small
+simulations of the patched sorter, and found the arithmetic and the
+sequence held in each. Every finding was fixed
 in the plan or settled in the interface specification (*Badgerhole-ACQ
 interface*), and each is covered by the test or run in its last column. Tests
 are named by their testbench plusarg.
@@ -341,3 +350,60 @@ are named by their testbench plusarg.
      - The budget's row is 100 cycles for the merge and header, and the
        margin 119 cycles. The measured latency (1,226 cycles) is unchanged.
      - ``FIGURE report_latency_cycles`` of the sustained workload
+   * - E1
+     - The plan counts four new registers of six flops, but its method
+       section said five new flops join the chain. Stitching five would
+       leave one new flop off the scan chains.
+     - medium
+     - The plan says six flops, and the scan view of the netlist stitches
+       every register that the released chains lack (six, chain 5 grows
+       from 3,794 to 3,800).
+     - Scan flush of the ECO's netlist through every chain, with each
+       chain's length from the ECO's chain list (``make eco-scan-flush``)
+   * - E2
+     - The plan says the noise gate's tree drives 69 flops. The group also
+       holds the triple sums, so it is 173 flops before the ECO and 179
+       after, and the case for keeping the tree rests on that load.
+     - low
+     - The figure is corrected.
+     - Core clock skew and clock slew of the sign-off on the ECO's layout
+   * - E3
+     - The sorter's new assertion covers only the cycles of ``removing``. A
+       sum that arrives in the last two cycles before ``done`` changes the
+       noise sum after ``done`` with no assertion failing. The sequencer's
+       wait of 32 cycles and the 96-cycle drain keep this from happening.
+     - low
+     - The check of zero sums now spans ``round_negative`` and
+       ``remove_carry`` too, and a second assertion lets the noise sum and
+       the peaks change only in a cycle after a sum, a clear or a step of
+       the merge or the removal. A sum after ``done`` is still not asserted
+       against, since the sequencer never lets one come.
+     - Sorter assertions in every bench run of the patched RTL
+   * - E4
+     - The subtraction adds about eleven cycles in which a search can end
+       with no report, and no bench run ends a search there.
+     - medium
+     - A bench run of its own sweeps ABORT, a sample reset, a core reset
+       and a ring reset across those cycles and checks each outcome against
+       the interface and the next search's report.
+     - ``acq_removal_ends_tb`` (ECO bench patch), and the model tests of
+       ties at the eighth place and of saturated sums
+   * - E5
+     - The plan named the synthesized netlist as the reference of the
+       equivalence proof, which could not see a synthesis fault.
+     - low
+     - The plan now says that the ECO's final netlist is proved against the
+       patched RTL, which is what the proof does (the synthesized netlist
+       is the sign-off's ``files.synth``).
+     - ``make eco-equiv``
+   * - E6
+     - The interface let an ABORT or a sample reset end a search until the
+       header is presented. The core starts the report three cycles before
+       ``pk_valid`` rises with the header, so an ABORT that it takes in the
+       two cycles after that is ignored and the report goes out. Release
+       1.1 does the same.
+     - low
+     - The interface states the boundary in core cycles before the
+       header's ``pk_valid``. The design is unchanged.
+     - ``acq_removal_ends_tb``, whose sweeps step across the boundary one
+       core cycle at a time

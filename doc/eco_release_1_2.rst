@@ -92,8 +92,10 @@ Ends of a search during the subtraction:
   register.
 - A core reset: every sorter register is reset. The ring records
   ``CORE_RESET``.
-- A ring reset: the core carries on. The report is sent, and the ring domain
-  records the outcome after its own reset as in release 1.1.
+- A ring reset: the core carries on and the report is sent whole. The
+  search ends while the ring domain is still in its 500 ns reset, so the
+  ring records nothing for it and ``OUTCOME`` reads ``NONE``, as in
+  release 1.1.
 - Overrun: the sequencer leaves the run state at the final block, so a
   dropped block after that cannot end the search.
 
@@ -113,6 +115,8 @@ Patch                                Change
 ``rtl_sorter.patch``                 the subtraction, its registers and the gate enable
 ``model.patch``                      the model's noise sum, and three model tests
 ``tb_gate_checks.patch``             the noise group's gate check allows the new steps
+``tb_removal_ends.patch``            a bench run of its own that ends searches across the
+                                     removal (``make eco-bench-ends``)
 ===================================  ===============================================
 
 ``make eco-tree`` copies ``rtl``, ``model``, ``tb`` and ``tests`` to

@@ -281,10 +281,10 @@ least 2 us after the previous block completed.
 A search ends in one of these ways, at the first that happens:
 
 - its last word of report transfers (``DONE``),
-- ABORT reaches the core before the header is presented (``ABORTED``),
+- ABORT reaches the core before the report starts (``ABORTED``),
 - a block number other than the previous plus one is copied (``OVERRUN``);
   no report is sent,
-- the sample reset status rises in the core before the header is presented
+- the sample reset status rises in the core before the report starts
   (``SMP_RESET``); no report is sent. A sample reset restarts the block
   numbers, so the block that it cuts short can reach the core out of order
   ahead of the status. The status therefore still wins when it rises within
@@ -292,13 +292,18 @@ A search ends in one of these ways, at the first that happens:
 - a ring reset during the configuration copy (``TORN``); no report is sent,
 - a core reset (``CORE_RESET``), recorded by the ring domain.
 
+The core starts the report three core cycles before ``pk_valid`` rises with
+the header. An ABORT that the core takes in that cycle or earlier ends the
+search, and one taken later is ignored and the report completes. The sample
+reset status has the same boundary.
+
 After the search ends, ``ACTIVE`` falls within a few ring cycles and the
 result registers change once. The ring domain takes the results only when it
 sees the search end, so a core reset within four ring cycles after the last
 word of a report transfers may leave ``OUTCOME`` at ``CORE_RESET`` with zero
 results, although the report on the peak link was complete. A core reset
 later than that leaves ``DONE`` and the results. An ABORT that reaches the core after the
-header was presented is ignored.
+report started is ignored.
 
 Arithmetic
 ----------
@@ -401,7 +406,8 @@ Equal noncoherent sums                                 lower lane, then lower hy
 START while ``ACTIVE``                                 refused
 Configuration or code write while ``ACTIVE``           refused
 Core-bound command while ``BUSY``                      busy, not sent
-ABORT and the header in the same core cycle            the header wins; the report completes
+ABORT in the core 3 cycles or more before the header   ``ABORTED``, no report
+ABORT in the core 2 cycles or fewer before the header  ignored; the report completes
 ABORT after the header                                 ignored
 START while a report waits on ``pk_ready``             refused, since the search is still active
 A block completes with both buffers full               impossible: the choice is made at its first sample

@@ -290,7 +290,10 @@ one sorted eight-entry list per lane, which takes one value every two cycles,
 and adds every sum into the noise sum. Once every final sum has arrived, the
 sequencer starts the merge, which takes the eight strongest entries of all
 the lists in the ranking order of the interface specification
-(*Badgerhole-ACQ interface*, Arithmetic). The report is copied into its own
+(*Badgerhole-ACQ interface*, Arithmetic). From release 1.2 the sorter then
+subtracts the eight peaks from the noise sum, one a cycle through the same
+accumulator, before it tells the sequencer that the results are ready
+(*Release 1.2: noise sum without the peaks*). The report is copied into its own
 output buffer, which is freed only by the transfer of its last word, so a
 packet once started always completes and the next search cannot overwrite it.
 The results stay in the core until the ring domain has taken its snapshot.
@@ -308,20 +311,21 @@ Stream offset to the easternmost column                                4
 Easternmost lane's first sample to ready again after the final block   1,120
 Ready chain to the sequencer                                           5
 Sequencer wait before the merge                                        32
-Merge and header                                                       100
-Total                                                                  1,279
-Margin against the block period                                        119
+Merge, peak removal and header                                         110
+Total                                                                  1,289
+Margin against the block period                                        109
 =====================================================================  ===========
 
 The row of 1,120 cycles is a rule for the final block, made of the
 1,100-cycle sweep rule and 20 cycles for the loop tail. The lane's
 1,300-cycle ready rule serves throughput and would not fit here. The sorter
 shifts its lists out as one chain of 96 entries, one a cycle, so the merge
-and header take about 100 cycles. The
-sustained workload of the testbench measures the latency at the ports
-(``FIGURE report_latency_cycles``), with ``pk_ready`` held high, and gave
-1,226 cycles (run 6), below the budget because the lanes finish their final
-block earlier than the 1,120-cycle rule allows.
+and header take about 100 cycles, and the peak removal of release 1.2 adds
+10. The sustained workload of the testbench measures the latency at the
+ports (``FIGURE report_latency_cycles``), with ``pk_ready`` held high, and
+gave 1,226 cycles (run 6) and 1,236 with the peak removal (run 31), below
+the budget because the lanes finish their final block earlier than the
+1,120-cycle rule allows.
 
 Ring node and commands
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -752,9 +756,12 @@ Sorter and report
      - under 1%
      -
    * - Noise sum
-     - ``triple_sum``, ``round_sum``, ``noise_carry``, ``noise``
+     - ``triple_sum``, ``round_sum``, ``noise_carry``, ``noise``, and from
+       release 1.2 ``removing``, ``remove_entry``, ``round_negative``,
+       ``remove_carry``
      - ``clear``, any ``nc_valid``, or any ``nc_valid`` in the three cycles
-       before (``noise_busy``)
+       before (``noise_busy``), and from release 1.2 the end of the drain
+       and each step of the peak removal
      - 9%
      -
    * - Report output
