@@ -373,8 +373,8 @@ Mutant  Draw      Change                                                     Ans
 ======  ========  =========================================================  ========================================
 2       all       hypothesis bit 8 stuck at 1 when lane 7's list inserts     sorter cases (extra bench)
 4       all       the front end's ``load`` stuck at 1 for ``blk_dump``       proof ``front``
-11      all       the configuration valid stage of column 0 never reset      none, see below
-21      all       lane 2's ``take`` ignores ``restart``                      proof ``take`` (in part)
+11      all       the configuration valid stage of column 0 never reset      proof ``valid`` (see the last section)
+21      all       lane 2's ``take`` ignores ``restart``                      proofs ``take`` and ``restart``
 96      control   lane 5's ``below[2]`` stuck at 0                           sorter cases (extra bench)
 101     control   ``go || stop`` stuck at 0 where ``stage_valid`` clears     proofs ``contract``, ``late``, ``empty``
 105     control   lane 11's compare stuck at 1                               sorter cases (extra bench)
@@ -447,3 +447,119 @@ These times are from runs side by side on an otherwise light machine, and
 runs. Beside the layout and the mutation check in CI, ``late`` passed its
 20-minute limit, so each task now has 40 minutes and the longest start
 first.
+
+ABORT across a ring reset, and survivors 11 and 21
+--------------------------------------------------
+
+No run checked an ABORT caught by a ring reset, although the interface
+specification (Resets) now gives its two endings: the ABORT reaches the
+core, which ends the search with no report and leaves ``OUTCOME`` at
+``NONE``, or it is lost and the search runs on and reports. A bench of its
+own, ``tb/acq_abort_reset_tb.sv`` with the class ``AcqAbortResetBench``
+(``tb/acq_abort_reset_pkg.sv``, derived from the bench class), now sweeps
+the ABORT across the reset. Each step loads ``ties`` (a one-block search),
+starts a search and sends an ABORT whose S0 lies -13.5 to 21.5 ring cycles
+from the assertion of a 500 ns ring reset, one ring cycle apart except
+inside the reset. Five more steps move the reset in tenths of a ring cycle
+across the edge at which the node raises the request. *Testbench of acq*,
+section ABORT across a ring reset, gives the endings that each step may
+have. We ran it with ``make bench-abort-reset``, which builds it as the
+sign-off builds the bench, and as an extra bench in a copy of
+``signoff/acq.toml`` with ``--only bench`` and ``--only coverage``. The
+bench check does not run extra benches, and the coverage check ran it and
+passed::
+
+    [1965293.900 ns] ABORT sweep from -13.5 to 21.5 ring cycles: EEEEEEEEERRRRRRRRRRRRRRRAAAA
+    [2298493.900 ns] ABORT sweep across the request edge: REEEE
+    [2298493.900 ns] ABORT sweep: 13 ended with OUTCOME NONE, 16 ran on and reported, 4 aborted after the reset
+    acq_abort_reset_tb: test abort_reset finished at 2375574 ns with 0 errors
+    PASS  coverage     3 of 3 items passed, 280 s
+
+An ABORT whose request rose before the reset ended the search (``E``), down
+to S0 at -5.5, where the reset cut off the answer but not the request. From
+S0 at -4.5 the reset cut the frame, and the search ran on (``R``), as it did
+for frames inside the reset, at the two dead edges after it, and refused
+with ``CORE_RESET`` at 15.5 to 17.5. From 18.5 the ABORT was sent and ended
+the search as ``ABORTED``. The reset 0.05 ring cycles after the request rose
+lost the request, and from 0.15 on the core had taken it, so both caught
+endings occur. Coverage stays at 98.763% of lines and 98.891% of branches.
+
+``make bench-abort-reset-test`` runs the same bench on two damaged ring
+nodes, and both fail. A node that keeps ``active`` set through its reset
+records the core's ``ABORTED`` once the reset ends, where ``NONE`` is
+required, and a node that answers ABORT as sent without sending it lets the
+searches run on::
+
+    ERROR at 61973.900 ns: ABORT -13.50 ring cycles from the ring reset: 1 result registers differ (case ties, outcome 0)
+    ERROR at 74293.900 ns: ABORT -13.50 ring cycles from the ring reset: the ABORT had crossed before the reset, but the search ran on
+    ERROR at 1922973.900 ns: ABORT 18.50 ring cycles from the ring reset: unexpected report (first block 172)
+
+The interface specification gives two endings for an ABORT caught by the
+reset, but the sweep also meets ABORTs that the reset does not catch. One
+that has crossed
+before the reset ends the search as ``ABORTED``, and the reset then clears
+the result registers, so it reads as the first ending. Frames that meet the
+reset or its two dead edges get no answer, and ABORTs refused while
+``CORE_RESET`` is up change nothing. An ABORT sent after the reset is an
+ordinary one and ends the search as ``ABORTED``, a third ending that the
+bench requires there. The bench also requires the first ending for an ABORT
+sent 12 or more ring cycles before the reset, since the command spacing
+rule says that it has crossed by then.
+
+Survivor 21 (lane 2's ``take`` ignores ``restart``) had a proof of one
+property, with the rest of the argument read off the RTL. Task ``restart``
+of ``make mutant-proofs`` now compares lane 2 with the survivor against the
+design's lane 2 whole: every output and bank pin is equal from reset, for
+any inputs. The bank of the survivor's lane is tied to the design's, which
+the equal bank pins justify. A miter of the two lanes had stayed open after
+20 minutes in PDR. ABC's register correspondence (``scorr``) ahead of PDR
+closes it, once the checker adds a pair that holds ``word_next`` only where
+``next_valid`` is set, the one place where the two lanes differ. Plain PDR
+runs beside it as a second engine for the two new tasks, since it finds the
+counterexamples of the damaged copies far sooner.
+
+Survivor 11 (column 0's configuration valid stage never reset) was only
+argued. Task ``valid`` holds the valid stages of columns 1 and 0, the
+survivor's stage beside the design's, column 0's data stage and lanes 0 and
+2, which are all that the stage drives. The core reset starts low and is
+either asserted and released as the clock rises or a pulse at any step,
+which stands for a reset with the clock stopped, so the proof needs none of
+the specification's reset assumptions. The survivor's stage keeps a 1 from
+a reset up to the first rising edge after it, and lane 0 may then load
+``FREQ`` from the data stage, which the reset has cleared to the value that
+``FREQ`` already holds. Every lane output, bank pin, ``freq`` and
+``start_phase`` is equal to the design's. The damaged copy keeps the data
+stage out of the reset, and the proof fails at once on the checker's
+relation that the data stage holds zeros after a reset. Without that
+relation the same copy failed at step 7 on lane 0's ``start_phase``, but the
+proof of the design then did not close within 10 minutes, so the relation
+stays::
+
+    SBY  4:32:34 [mutants_valid] summary: engine_1 (abc pdr) returned PASS
+    SBY  4:33:16 [mutants_restart] summary: engine_1 (abc pdr) returned PASS
+    SBY  4:27:26 [mutants_valid] summary:   failed assertion config_valid_top._witness_.check_63 at config_valid_top.sv:111.5-111.51
+    SBY  4:27:42 [mutants_restart] summary:   failed assertion lane_restart_top._witness_.check_2412 at lane_restart_top.sv:155.7-155.59 step 9
+
+====================================================  ==========================================
+Check                                                 Result
+====================================================  ==========================================
+``make bench-abort-reset``, one core                  BENCH PASS, 2,376 us simulated, 25 to 32 s
+same run in the sign-off's coverage build             BENCH PASS, 34 s
+``make bench-abort-reset-test``, two builds and runs  both fail (12 and 11 errors), 3 min 53 s
+task ``restart`` (survivor 21)                        proved, 37 to 41 s
+task ``restart`` on its damaged copy                  fails at step 7 to 9, 15 to 18 s
+task ``valid`` (survivor 11)                          proved, 283 to 335 s
+task ``valid`` on its damaged copy                    fails, 26 to 28 s
+``make mutant-proofs``, 12 tasks, one at a time       all proved, 20 min (``late`` 729 s)
+``make mutant-proofs-test``, one at a time            all fail, 16 min (``late`` 545 s)
+====================================================  ==========================================
+
+The times are from a machine shared with other runs, where the bench's
+twelve runs took 162 s against the 47 to 64 s recorded above, so they are
+high. Task ``take`` stays, and task ``restart`` covers what it proves.
+
+Not checked: the sign-off still counts 11 and 21 as survivors, since it
+reads neither the proofs nor a new bench run's catches until a mutation
+check is run with the extra bench in ``signoff/acq.toml``. The fan-out of
+survivor 11's stage (lanes 0 and 2 of band 0) is read off ``acq.sv``. The
+ABORT bench adds about 25 to 35 s to every mutation run that reaches it.

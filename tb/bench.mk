@@ -54,21 +54,25 @@ bench-saturation-test: $(BENCH_DIR)/obj/bench
 	grep -q "^SUMS lane 3: 512 checked, 1 wrong" $(BENCH_DIR)/saturation_bad.log
 	@echo "the saturation run fails on the damaged case, as it must"
 
-# Proofs that five survivors of the mutation check change nothing at the ports: lane 11's sample
+# Proofs that six survivors of the mutation check change nothing at the ports: lane 11's sample
 # counter without its reset, the front end's dump flag loaded on every cycle, lane 11's PHASE write
-# select inverted, lane 2's pipeline not cleared by a go or a stop, and lane 2's take ignoring a
-# restart. Each survivor is the RTL with its patch from tb/proofs applied. The pipeline survivor
-# takes five tasks, two on the ring node and three on the core. The take survivor's copy is renamed
-# acq_lane_take, so that its check binds to it alone. Passes only when every task proves its property.
+# select inverted, lane 2's pipeline not cleared by a go or a stop, lane 2's take ignoring a
+# restart, and column 0's configuration valid stage without its reset. Each survivor is the RTL with
+# its patch from tb/proofs applied. The pipeline survivor takes five tasks, two on the ring node and
+# three on the core. The take survivor's copy is renamed acq_lane_take, so that its check binds to
+# it alone, and the valid stage's copy acq_pipe_kept. Tasks valid and restart compare whole lanes
+# of the design (acq_lane_miter, a copy made before any damage) with the survivor's. Passes only
+# when every task proves its property.
 PROOF_DIR ?= build/proofs
 PROOF_RTL := acq_reset_sync acq_reset_flag acq_sync acq_pipe acq_gated_pipe acq_clock_gate acq_bank_sram acq_ring_node \
              acq_cfg acq_seq acq_lane acq_smp_front
 PROOF_CHECKS := cell_stubs lane_count_check lane_dump_check front_dump_check phase_select_top \
-                ring_start_check late_sums_top late_sums_lane_check lane_take_check
+                ring_start_check late_sums_top late_sums_lane_check lane_take_check config_valid_top \
+                lane_restart_top
 # Longest first, so that the others run beside it. Alone, late takes 4 to 10 minutes, and more than
 # 20 beside the layout and the mutation check in CI, and one CI run passed 34, so each task may
 # take 90.
-PROOF_TASKS := late empty phase contract count front lane ring kind take
+PROOF_TASKS := late empty phase valid restart contract count front lane ring kind take
 PROOF_JOBS ?= 2
 PROOF_TIMEOUT ?= 5400
 
@@ -84,7 +88,10 @@ define proof_sources
 	patch -s -o - $(1)/src/acq_lane.sv tb/proofs/lane_stage_clear.patch > $(1)/src/acq_lane_stage.sv
 	patch -s -o - $(1)/src/acq_lane.sv tb/proofs/lane_take_restart.patch \
 	  | sed 's/^module acq_lane #(/module acq_lane_take #(/' > $(1)/src/acq_lane_take.sv
+	patch -s -o - $(1)/src/acq_pipe.sv tb/proofs/config_valid_reset.patch \
+	  | sed 's/^module acq_pipe #(/module acq_pipe_kept #(/' > $(1)/src/acq_pipe_kept.sv
 	cp $(1)/src/acq_cfg.sv $(1)/src/acq_cfg_late.sv
+	cp $(1)/src/acq_lane.sv $(1)/src/acq_lane_miter.sv
 	for name in $(PROOF_CHECKS); do cp tb/proofs/$$name.sv $(1)/src/; done
 	cp tb/proofs/proof_clock.v $(1)/src/
 	cp tb/proofs/mutants.sby $(1)/
@@ -101,7 +108,8 @@ mutant-proofs:
 # bit, a lane that takes a block without its first sample, the PHASE select inverted in lane 10,
 # whose own word is not the last of the copy, a ring node that takes START while ACTIVE and changes
 # cmd_kind while it waits for the acknowledge to fall, a loader that starts on any command, a lane
-# that ignores a stop, and a lane whose restart leaves next_valid set
+# that ignores a stop, a lane whose restart leaves next_valid set (tasks take and restart), and a
+# configuration data stage that keeps its data through a core reset (task valid)
 PROOF_BAD_DIR ?= build/proofs_bad
 
 mutant-proofs-test:
@@ -115,6 +123,7 @@ mutant-proofs-test:
 	sed -i 's/start_request <= (kind == KIND_START) \& ~core_active;/start_request <= ~core_active;/' $(PROOF_BAD_DIR)/src/acq_cfg_late.sv
 	sed -i 's/^    end else if (stop) begin$$/    end else if (1'"'"'b0) begin/' $(PROOF_BAD_DIR)/src/acq_lane_stage.sv
 	sed -i 's/^    end else if (go || restart) begin$$/    end else if (go) begin/' $(PROOF_BAD_DIR)/src/acq_lane_take.sv
+	sed -i 's/^  assign config_reset_n = core_rst_n;$$/  assign config_reset_n = 1'"'"'b1;/' $(PROOF_BAD_DIR)/src/config_valid_top.sv
 	cd $(PROOF_BAD_DIR) && printf '%s\n' $(PROOF_TASKS) \
 	  | xargs -P $(PROOF_JOBS) -I TASK sh -c 'timeout $(PROOF_TIMEOUT) sby -f mutants.sby TASK > TASK.log 2>&1; true'
 	cd $(PROOF_BAD_DIR) && for task in $(PROOF_TASKS); do grep -E "summary: engine|failed assertion|DONE" $$task.log; done
@@ -170,3 +179,59 @@ gate-checks-test:
 	  grep -q " $$label " $(GATE_DIR)/release/fired.txt || { echo "FAILED: $$label did not fire"; exit 1; }; \
 	done
 	@echo "the gate checks fail on release $(GATE_RELEASE), as they must"
+
+# ABORT swept across a ring reset, in a bench of its own (tb/acq_abort_reset_tb.sv). It stays out of
+# the sign-off's extra benches, whose runs the mutation check repeats for every mutant, and CI and
+# make signoff run it here. bench-abort-reset passes on BENCH PASS with no error.
+# bench-abort-reset-test runs it on two damaged copies of the ring node, one that records the core's
+# last outcome after its own reset, so that a caught ABORT reads ABORTED where it must read NONE,
+# and one that answers ABORT as sent but never sends it. It passes only if both runs fail.
+ABORT_DIR ?= build/abort_reset
+ABORT_BENCH := tb/acq_tb_pkg.sv tb/acq_abort_reset_pkg.sv tb/acq_tb_if.sv tb/acq_abort_reset_tb.sv
+ABORT_JOBS ?= 2
+ABORT_RTL := $(shell sed -e 's/\#.*//' rtl/files.f)
+
+.PHONY: bench-abort-reset bench-abort-reset-test
+
+# Build in $(1) from the RTL list $(2) and run
+define abort_run
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module acq_abort_reset_tb -Itb $(BENCH_MODELS) $(2) $(ABORT_BENCH) \
+	  --Mdir $(1)/obj -o bench -j $(ABORT_JOBS) > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; exit 1; }
+	/usr/bin/time -f "$(notdir $(1)) run: %e s wall" -o $(1)/time.txt \
+	  $(1)/obj/bench +test=abort_reset +period_ns=$(BENCH_PERIOD_NS) > $(1)/run.log 2>&1 || true
+	cat $(1)/time.txt
+	grep -E "^ERROR|^BENCH|ABORT sweep|finished" $(1)/run.log | head -16
+endef
+
+# Copy of the RTL in $(1) with the ring node changed by the sed script $(2)
+define abort_damaged_rtl
+	rm -rf $(1)
+	mkdir -p $(1)/rtl
+	cp $(ABORT_RTL) $(1)/rtl/
+	sed -i $(2) $(1)/rtl/acq_ring_node.sv
+	! cmp -s rtl/acq_ring_node.sv $(1)/rtl/acq_ring_node.sv
+endef
+
+bench-abort-reset:
+	$(call abort_run,$(ABORT_DIR)/current,$(ABORT_RTL))
+	grep -q "^BENCH PASS" $(ABORT_DIR)/current/run.log
+	! grep -q "ERROR" $(ABORT_DIR)/current/run.log
+
+# The first changes the reset value of the node's active flag, the second drops send_abort from the
+# requester
+ABORT_OUTCOME_SED := '/if (!ring_rst_n) begin/{n;s/active <= 1.b0;/active <= 1'"'"'b1;/}'
+ABORT_LOST_SED := 's/if (send_code | send_start | send_abort) begin/if (send_code | send_start) begin/'
+
+bench-abort-reset-test:
+	$(call abort_damaged_rtl,$(ABORT_DIR)/outcome,$(ABORT_OUTCOME_SED))
+	$(call abort_damaged_rtl,$(ABORT_DIR)/lost,$(ABORT_LOST_SED))
+	$(call abort_run,$(ABORT_DIR)/outcome,$(patsubst rtl/%,$(ABORT_DIR)/outcome/rtl/%,$(ABORT_RTL)))
+	$(call abort_run,$(ABORT_DIR)/lost,$(patsubst rtl/%,$(ABORT_DIR)/lost/rtl/%,$(ABORT_RTL)))
+	grep -q "^BENCH FAIL" $(ABORT_DIR)/outcome/run.log
+	grep -q "^ERROR.*register 40\|^ERROR.*result registers differ" $(ABORT_DIR)/outcome/run.log
+	grep -q "^BENCH FAIL" $(ABORT_DIR)/lost/run.log
+	grep -q "^ERROR.*search ran on\|^ERROR.*no report\|^ERROR.*did not reach" $(ABORT_DIR)/lost/run.log
+	@echo "the ABORT sweep fails on both damaged ring nodes, as it must"
