@@ -59,8 +59,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
-# Sign-off reads setup about 15 ps below the flow's extraction, and the ECO's target is 0.77 ns
-set ::eco_setup_margin 0.78
+# Sign-off read the new paths about 60 ps above the flow in run 31, and the ECO's target is 0.77 ns
+set ::eco_setup_margin 0.75
 set hook [file join [file dirname [info script]] .. tools hooks eco_setup_repair.tcl]
 if {[file exists $hook]} {
   source $hook

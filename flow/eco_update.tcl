@@ -47,18 +47,57 @@ if {![file exists $hook]} {
 source $hook
 
 # The update joins a new flop's reset and scan enable to the roots of their trees, which are
-# functionally the same nets. Each new flop takes instead the nets of the released flop ahead of it
-# in its chain, so that it hangs on a leaf of each tree, next to that flop.
+# functionally the same nets. Each new flop takes instead the leaf nets of the nearest released
+# flops that hang on the same trees as the released flop ahead of it in its chain, where a leaf
+# still has room under the fanout limit of 8.
 set scan_flops {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
-proc scan_driver {inst} {
-  set net [[$inst findITerm SCD] getNet]
+set max_fanout 8
+
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
     }
   }
-  error "no driver on the scan input of [$inst getName]"
+  return ""
 }
+
+proc scan_driver {inst} {
+  set driver [driver_of [[$inst findITerm SCD] getNet]]
+  if {$driver eq ""} {
+    error "no driver on the scan input of [$inst getName]"
+  }
+  return $driver
+}
+
+# Net at the top of a buffer tree
+proc tree_root {net} {
+  while {true} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set released_flops {}
+foreach inst [$block getInsts] {
+  if {[dict exists $released [$inst getName]] && [[$inst getMaster] getName] in $scan_flops} {
+    lappend released_flops $inst
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[dict exists $released [$inst getName]] || [[$inst getMaster] getName] ni $scan_flops} continue
   set source [scan_driver $inst]
@@ -71,9 +110,28 @@ foreach inst [$block getInsts] {
   if {[[$source getMaster] getName] ni $scan_flops} {
     error "the scan input of [$inst getName] comes from [$source getName], not from a flop"
   }
+  lassign [$inst getLocation] x y
+  set by_distance {}
+  foreach flop $released_flops {
+    lassign [$flop getLocation] fx fy
+    lappend by_distance [list [expr {abs($fx - $x) + abs($fy - $y)}] $flop]
+  }
+  set by_distance [lsort -integer -index 0 $by_distance]
+
   # The reset trees are dont-touch, which also bars new connections
   foreach pin {RESET_B SCE} {
-    set net [[$source findITerm $pin] getNet]
+    set root [tree_root [[$source findITerm $pin] getNet]]
+    set net ""
+    foreach pair $by_distance {
+      set candidate [[[lindex $pair 1] findITerm $pin] getNet]
+      if {[sinks $candidate] < $max_fanout && [tree_root $candidate] eq $root} {
+        set net $candidate
+        break
+      }
+    }
+    if {$net eq ""} {
+      error "no leaf of [$root getName] has room for [$inst getName]"
+    }
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     set held [list [$net isDoNotTouch] [$old isDoNotTouch]]
@@ -83,8 +141,8 @@ foreach inst [$block getInsts] {
     $iterm connect $net
     $net setDoNotTouch [lindex $held 0]
     $old setDoNotTouch [lindex $held 1]
+    puts "New flop [$inst getName]: $pin on [$net getName] ([sinks $net] sinks), a leaf of [$root getName]"
   }
-  puts "New flop [$inst getName] takes the reset and scan enable nets of [$source getName]"
 }
 
 # New cells into free sites, released ones held
