@@ -12,6 +12,8 @@ include tools/xcheck.mk
 include tools/scan_flush.mk
 include checks/checks.mk
 include tb/bench.mk
+include eco/eco.mk
+include tools/eco.mk
 
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -90,13 +92,17 @@ early: $(ACQ_BUILD)/3_place.def
 	$(SIGNOFF) run signoff/acq.toml --early $<
 
 # Every landing: the sign-off's function checks, the layout run and the project's own short checks
-# run side by side, each in its own order and stopping at its first failure. The layout checks of
-# the sign-off fail on an unconstrained endpoint, a constraint that matches nothing, an illegal
-# macro, an unconnected supply, an unrouted net, a router violation or negative slack, unless
-# signoff/pending lists it.
+# run side by side, each in its own order and stopping at its first failure. The design that ships
+# is release 1.2, so the function checks read the patched copy (signoff/acq_eco.toml), and the
+# layout runs release 1.1's flow to its final layout and then the ECO through its routing. The
+# sign-off's checks on the ECO's layout fail on an unconstrained endpoint (constrained), a
+# constraint that matches nothing (sdc, exceptions), an illegal macro (macros, placement), an
+# unconnected supply (grid), an unrouted net or a router violation (routing) and negative slack
+# (slack), unless signoff/pending lists it, and frozen holds the ECO to release 1.1's layout.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
-CI_LAYOUT_CHECKS = sdc,constrained,exceptions,macros,grid,placement,slack
+CI_LAYOUT_CHECKS = sdc,constrained,exceptions,macros,grid,placement,slack,frozen
 CI_ROUTING_CHECKS = routing
+CI_ECO_CONFIG = signoff/acq_eco.toml
 
 # The layout tools run on 8 threads and the function checks get the cores left over. The short
 # checks take one core, which the layout part leaves free in its single-threaded steps. The mutation
@@ -110,30 +116,35 @@ CI_TIMES = $(ACQ_BUILD)/reports/ci_times.txt
 ci_step = @start=$$(date +%s); echo "== $(2)"; $(1) || exit 1; \
   echo "$(3) $(2): $$(( $$(date +%s) - start )) s" >> $(CI_TIMES)
 
+# The patched copy comes first, since all three parts read it
 ci:
 	@mkdir -p $(dir $(CI_TIMES)); rm -f $(CI_TIMES)
-	@start=$$(date +%s); $(MAKE) -j3 --output-sync=target ci-function ci-layout ci-own; status=$$?; \
+	@start=$$(date +%s); $(MAKE) --no-print-directory eco-tree \
+	  && $(MAKE) -j3 --output-sync=target ci-function ci-layout ci-own; status=$$?; \
 	  echo "all: $$(( $$(date +%s) - start )) s" >> $(CI_TIMES); cat $(CI_TIMES); exit $$status
 
 ci-function:
-	$(call ci_step,$(SIGNOFF) run signoff/acq.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) \
+	$(call ci_step,$(SIGNOFF) run $(CI_ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(CI_FUNCTION_CORES) \
 	  --out build/signoff/ci_function,signoff $(CI_FUNCTION_CHECKS),function)
 
 ci-own:
 	$(call ci_step,$(MAKE) -j1 audit-test,audit-test,own)
 	$(call ci_step,python3 model/test_model.py,model,own)
-	$(call ci_step,$(MAKE) -j1 xcheck,xcheck,own)
-	$(call ci_step,$(MAKE) -j1 xcheck-test,xcheck-test,own)
+	$(call ci_step,$(MAKE) -j1 eco-xcheck,eco-xcheck,own)
+	$(call ci_step,$(MAKE) -j1 eco-xcheck-test,eco-xcheck-test,own)
 	$(call ci_step,$(MAKE) -j2 --output-sync=target mutant-proofs mutant-proofs-test,mutant-proofs and their test,own)
-	$(call ci_step,$(MAKE) -j1 gate-checks,gate-checks,own)
+	$(call ci_step,$(MAKE) -j1 eco-gate-checks,eco-gate-checks,own)
+	$(call ci_step,$(MAKE) -j1 eco-bench-ends,eco-bench-ends,own)
+	$(call ci_step,$(MAKE) -j1 bench-abort-reset,bench-abort-reset,own)
 	$(call ci_step,$(MAKE) -j1 gate-checks-test,gate-checks-test,own)
 
 # The layout part overlaps what need not wait. The placed-layout checks run beside the tree and the
-# routing. Once the layout is final, the sign-off's routing check, its longest (about 18 minutes),
-# runs in a sign-off run of its own beside the other layout checks on CI_LAYOUT_CORES and beside the
-# netlist checks and the hand-off. The own layout checks read the timing run's parasitics, so they
-# follow it.
-CI_LAYOUT_CORES ?= 5
+# routing. Once the ECO's layout is final, the sign-off's routing check, its longest, runs in a
+# sign-off run of its own on CI_ROUTING_JOBS tiles at a time, beside the other layout checks on
+# CI_LAYOUT_CORES and beside the netlist checks and the hand-off. The own layout checks read the
+# timing run's parasitics, so they follow it.
+CI_LAYOUT_CORES ?= 4
+CI_ROUTING_JOBS ?= 3
 
 .PHONY: ci-layout-route ci-layout-placed ci-layout-signoff ci-layout-routing ci-layout-netlist
 
@@ -141,6 +152,7 @@ ci-layout:
 	$(call ci_step,$(MAKE) -j1 synth,synth,layout)
 	$(call ci_step,$(MAKE) -j1 place,place,layout)
 	$(call ci_step,$(MAKE) -j2 --output-sync=target ci-layout-route ci-layout-placed,route beside the placed checks,layout)
+	$(call ci_step,$(MAKE) -j1 eco-final,eco through its routing,layout)
 	$(call ci_step,$(MAKE) -j3 --output-sync=target ci-layout-routing ci-layout-signoff ci-layout-netlist,final checks,layout)
 
 ci-layout-route:
@@ -151,41 +163,45 @@ ci-layout-placed:
 	$(call ci_step,$(MAKE) -j1 early,early,layout)
 
 ci-layout-signoff:
-	$(call ci_step,$(SIGNOFF) run signoff/acq.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
+	$(call ci_step,$(SIGNOFF) run $(CI_ECO_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
 	  --out build/signoff/ci_layout,signoff $(CI_LAYOUT_CHECKS),layout)
-	$(call ci_step,$(MAKE) -j1 own-checks SIGNOFF_OUT=build/signoff/ci_layout,own-checks,layout)
+	$(call ci_step,$(MAKE) -j1 eco-own-checks ECO_SIGNOFF_OUT=build/signoff/ci_layout,eco-own-checks,layout)
 
 ci-layout-routing:
-	$(call ci_step,$(SIGNOFF) run signoff/acq.toml --only $(CI_ROUTING_CHECKS) -j 2 \
+	$(call ci_step,$(SIGNOFF) run $(CI_ECO_CONFIG) --only $(CI_ROUTING_CHECKS) -j $(CI_ROUTING_JOBS) \
 	  --out build/signoff/ci_routing,signoff $(CI_ROUTING_CHECKS),layout)
 
 ci-layout-netlist:
-	$(call ci_step,$(MAKE) -j1 equiv-final,equiv-final,layout)
-	$(call ci_step,$(MAKE) -j1 scan-flush,scan-flush,layout)
-	$(call ci_step,$(MAKE) -j1 handoff,handoff,layout)
-	$(call ci_step,$(MAKE) -j1 check-views,check-views,layout)
-	$(call ci_step,$(MAKE) -j1 picture,picture,layout)
+	$(call ci_step,$(MAKE) -j1 eco-equiv,eco-equiv,layout)
+	$(call ci_step,$(MAKE) -j1 eco-scan-flush,eco-scan-flush,layout)
+	$(call ci_step,$(MAKE) -j1 eco-handoff,eco-handoff,layout)
+	$(call ci_step,$(MAKE) -j1 eco-check-views,eco-check-views,layout)
+	$(call ci_step,$(ECO_MAKE) picture,picture,layout)
 
-# From a clean checkout to GDS and the hand-off views, then the whole sign-off and every check of
-# the project's own, each seen failing on its bad input too. The two long runs of the saturation
-# bench go beside the sign-off. Every step runs, and the target fails if any did.
+# From a clean checkout to GDS and the hand-off views of both layouts, release 1.1's and the ECO's,
+# then the whole sign-off of each, one after the other, and every check of the project's own on
+# each, seen failing on its bad input too. The long runs of the saturation bench go beside the
+# sign-off. Every step runs, and the target fails if any did.
 OWN_CHECKS = xcheck xcheck-test audit-test check-floorplan scan-flush scan-flush-test \
   equiv-final equiv-final-test own-checks own-checks-test check-views mutant-proofs mutant-proofs-test \
-  gate-checks gate-checks-test reset-report
+  gate-checks gate-checks-test reset-report bench-abort-reset bench-abort-reset-test
+ECO_OWN_CHECKS = eco-xcheck eco-xcheck-test eco-gate-checks eco-scan-flush eco-scan-flush-test eco-equiv \
+  eco-equiv-test eco-own-checks eco-check-views
 LONG_CHECKS = bench-saturation bench-saturation-test
 LONG_LOGS = $(ACQ_BUILD)/reports/long_checks
 
 # A release adds the release bars: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 
-signoff: gds handoff
+signoff: gds handoff eco-handoff
 	status=0; \
 	rm -rf $(LONG_LOGS); mkdir -p $(LONG_LOGS); \
 	( for target in $(LONG_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target > $(LONG_LOGS)/$$target.log 2>&1 || touch $(LONG_LOGS)/$$target.failed; \
 	  done ) & long=$$!; \
 	$(SIGNOFF) run signoff/acq.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(OWN_CHECKS); do \
+	$(SIGNOFF) run signoff/acq_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	wait $$long; \

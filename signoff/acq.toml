@@ -149,12 +149,8 @@ from = ["rst_n", "smp_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so the tester drives every register's clear directly"
 
-# Abstract and timing views for the neighbouring blocks, written by make handoff and copied by
-# make views
+# Abstract for the neighbouring blocks, written by make handoff. views/ holds release 1.2's views
+# (signoff/acq_eco.toml), whose abstract equals this layout's, while the timing views differ.
 [[rebuilt]]
 committed = "views/acq.lef"
 built = "build/acq/handoff/acq.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/acq/handoff/*.lib"
