@@ -18,6 +18,25 @@ generated from that layout. It replaces the layout of release 1.0 (commit
 and the clock tree stage picks the memory clock taps by timing each level, so
 the whole layout was built again.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one figure of the peak report and nothing at the pins.
+The noise sum (words 18 and 19, and ``RES_NOISE_0`` to ``RES_NOISE_2``) now
+leaves out the eight peaks (*Badgerhole-ACQ interface*, Arithmetic), so a
+receiver that took the peaks back out itself must stop doing so. The
+report starts ten core cycles later than in release 1.1 (1,236 cycles from
+the last sample on the sustained workload, against the limit of 1,398).
+Every port, its budget, the outline, the pins and the abstract are those of
+release 1.1, and the LEF is the same file. The layout is release 1.1's with
+599 cells added and 24 removed at the east end (*Release 1.2: noise sum
+without the peaks*), so the timing views in ``views/`` were written again
+from it. Their port delays differ from release 1.1's by at most 0.034 ns
+and their output transitions by at most 0.11 ns (``ring_out``, whose wires
+at the east end the router moved aside), and the minimum period of ``clk``
+rises from 6.76 to 6.96 ns with the ECO's worst path. The clock arrivals
+below are release 1.2's, within 1 ps of release 1.1's.
+
 Outline
 -------
 
@@ -184,17 +203,19 @@ corner (1.08 V, 125 C) and the minimum at the fast corner (1.32 V, -40 C).
 ============  ======  =========  ========  =========  ========
 Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)
 ============  ======  =========  ========  =========  ========
-``clk``       slow    22,761     2.276     2.424      2.533
-``clk``       fast    22,761     0.982     1.051      1.128
+``clk``       slow    22,767     2.276     2.425      2.533
+``clk``       fast    22,767     0.982     1.052      1.128
 ``smp_clk``   slow    795        0.886     0.903      0.920
 ``smp_clk``   fast    795        0.369     0.396      0.405
 ``ring_clk``  slow    1,080      0.975     0.990      0.999
 ``ring_clk``  fast    1,080      0.433     0.440      0.450
 ============  ======  =========  ========  =========  ========
 
-These figures are release 1.1's, from ``make clock-arrivals``
-(``flow/clock_arrivals.tcl``) on the layout of runs 26 to 28, which reads
-the hand-off SPEF and constraints in the timer. The clock gates of release
+These figures are release 1.2's, from ``make clock-arrivals
+ACQ_BUILD=build/eco`` (``flow/clock_arrivals.tcl``) on the ECO's layout of
+run 31, which reads the hand-off SPEF and constraints in the timer. Release
+1.1's (runs 26 to 28) had 22,761 core registers and a mean of 2.424 and
+1.051 ns. The clock gates of release
 1.1 made the core clock's tree about 0.45 ns deeper than release 1.0.1's
 (1.771 ns mean at the slow corner), and evening out the routed tree for its
 skew limit added about 0.19 ns more. The port budgets count from the mean arrival

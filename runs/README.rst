@@ -31,12 +31,15 @@ clocks before the clock tree. Area counts standard cells only.
 20  release bars                12     sign-off      +0.649    0         +0.086    581       0      2.475 mm2
 21  ring node fix, taps timed   12     sign-off      +0.116    0         +0.074    101       0      2.478 mm2
 22  release bars, 1.0.1         12     sign-off      +0.116    0         +0.074    101       0      2.478 mm2
-23  clock gating, power checks   12     sign-off      +1.055    0         +0.077    320       0      2.478 mm2
+23  clock gating, power checks  12     sign-off      +1.055    0         +0.077    320       0      2.478 mm2
 24  release 1.1 record          12     sign-off      +1.055    0         +0.077    320       0      2.478 mm2
 25  rtl check, retimed sorter   12     sign-off      n/a       n/a       n/a       n/a       n/a    2.478 mm2
-26  routed clock trees evened  12     sign-off      +0.918    0         +0.073    320       0      2.449 mm2
-27  release 1.1 record         12     sign-off      +0.918    0         +0.073    320       0      2.449 mm2
-28  release bars, 1.1         12     sign-off      +0.918    0         +0.073    320       0      2.449 mm2
+26  routed clock trees evened   12     sign-off      +0.918    0         +0.073    320       0      2.449 mm2
+27  release 1.1 record          12     sign-off      +0.918    0         +0.073    320       0      2.449 mm2
+28  release bars, 1.1           12     sign-off      +0.918    0         +0.073    320       0      2.449 mm2
+29  1.2 netlist update trials   12     routed, ECO   -2.658    n/r       +0.074    n/r       0      n/r
+30  1.2 ECO stages              12     routed, ECO   +0.729    0         +0.074    n/r       0      2.455 mm2
+31  1.2 ECO, whole sign-off     12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 From run 8 on, clocks are propagated through the built tree, hold is the
@@ -108,5 +111,8 @@ Records:
   power of release 1.0.1's layout and the gated one, grouped the same way.
 - ``release_1_1.rst``: runs 23 to 25, the gating plan's review, the layout
   against release 1.0.1's, the whole sign-off and the CI time.
+- ``eco_release_1_2.rst``: runs 29 to 31, release 1.2's noise sum as an
+  ECO on release 1.1's layout, the estimate against what the stages did,
+  the routing attempts and the whole sign-off of the ECO.
 - ``signoff.csv``: the main figures of run 24, written by the sign-off
   command (``--record``), which later runs are held to.
