@@ -31,6 +31,16 @@ $(ECO_SYNTH_DIR)/acq.v: $(ECO_STAMPS)/synth.sha
 	python3 tools/count_cells.py $@ $(addprefix --lib ,$(SYNTH_LIBS)) --tsv $(ECO_SYNTH_DIR)/units.tsv > $(ECO_SYNTH_DIR)/units.txt
 	cat $(ECO_SYNTH_DIR)/units.txt $(ECO_SYNTH_DIR)/time.txt
 
+# Equivalence of the ECO's final netlist with the patched RTL, with the hints of the patched
+# copy's synthesis, and the same proof on a copy with one gate changed
+eco-equiv:
+	$(ECO_CHECK_MAKE) equiv-final EQ_NETLIST=$(ECO_DIR)/6_final.v EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages \
+	  EQ_DIR=$(realpath build)/eco/eqcheck_final
+
+eco-equiv-test:
+	$(ECO_CHECK_MAKE) equiv-final-test EQ_NETLIST=$(ECO_DIR)/6_final.v EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages \
+	  EQ_DIR=$(realpath build)/eco/eqcheck_final
+
 # Layout stages, defined only where release 1.1's rules run in their own folder: the ECO's final
 # stage runs those rules in ECO_DIR, and takes the ECO's routed database as it stands
 ifneq ($(abspath $(ACQ_BUILD)),$(abspath $(ECO_DIR)))
