@@ -95,13 +95,7 @@ ECO_CHECK_MAKE = $(ECO_MAKE) RTL_LIST=$(ECO_TREE)/rtl/files.f
 .PHONY: eco-equiv eco-equiv-test eco-scan-flush eco-scan-flush-test eco-xcheck eco-xcheck-test \
   eco-gate-checks eco-own-checks eco-check-views eco-checks
 
-eco-equiv:
-	$(ECO_CHECK_MAKE) equiv-final EQ_NETLIST=$(ECO_DIR)/6_final.v EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages \
-	  EQ_DIR=$(realpath build)/eco/eqcheck_final
-
-eco-equiv-test:
-	$(ECO_CHECK_MAKE) equiv-final-test EQ_NETLIST=$(ECO_DIR)/6_final.v EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages \
-	  EQ_DIR=$(realpath build)/eco/eqcheck_final
+# eco-equiv and eco-equiv-test, which need the proof's own settings, are in tools/eco.mk
 
 eco-scan-flush:
 	$(ECO_CHECK_MAKE) scan-flush SCAN_FLUSH_NETLIST=$(ECO_DIR)/6_final.v SCAN_FLUSH_CHAINS=$(ECO_CHAINS) \
