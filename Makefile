@@ -104,6 +104,10 @@ CI_LAYOUT_CHECKS = sdc,constrained,exceptions,macros,grid,placement,slack,frozen
 CI_ROUTING_CHECKS = routing
 CI_ECO_CONFIG = signoff/acq_eco.toml
 
+# The whole-lane proofs of survivors 11 and 21 (valid, restart) took 5 minutes alone and were still
+# open after 40 beside the rest of CI, so CI runs the other proofs and make signoff runs all
+CI_PROOF_TASKS = $(filter-out valid restart,$(PROOF_TASKS))
+
 # The layout tools run on 8 threads and the function checks get the cores left over. The short
 # checks take one core, which the layout part leaves free in its single-threaded steps. The mutation
 # check in the function part is the longest step, so it starts at once.
@@ -132,7 +136,7 @@ ci-own:
 	$(call ci_step,python3 model/test_model.py,model,own)
 	$(call ci_step,$(MAKE) -j1 eco-xcheck,eco-xcheck,own)
 	$(call ci_step,$(MAKE) -j1 eco-xcheck-test,eco-xcheck-test,own)
-	$(call ci_step,$(MAKE) -j2 --output-sync=target mutant-proofs mutant-proofs-test,mutant-proofs and their test,own)
+	$(call ci_step,$(MAKE) -j2 --output-sync=target mutant-proofs mutant-proofs-test PROOF_TASKS="$(CI_PROOF_TASKS)",mutant-proofs and their test,own)
 	$(call ci_step,$(MAKE) -j1 eco-gate-checks,eco-gate-checks,own)
 	$(call ci_step,$(MAKE) -j1 eco-bench-ends,eco-bench-ends,own)
 	$(call ci_step,$(MAKE) -j1 bench-abort-reset,bench-abort-reset,own)
