@@ -182,3 +182,44 @@ The project's own checks on the same layout all passed: ``make eco-equiv``
 hold cells 0.325%, memory lead 1.192 to 1.350 ns slow and 0.470 ns fast),
 ``make eco-check-views`` (24 items), ``make eco-xcheck``, ``make
 eco-gate-checks`` and ``make eco-bench-ends`` with its failing copy.
+
+CI
+--
+
+CI now builds the patched copy, runs the function checks on it, runs
+release 1.1's flow and then the ECO, and signs off the layout checks on the
+ECO's layout (the README lists which step fails on each fault that the
+requirements name). The first timed run on a clean clone with an empty HOME
+was stopped after 46 minutes: the layout part had passed in 42 minutes and
+the function part in 19, but the two new whole-lane proofs (``valid`` and
+``restart``), which took about 5 minutes alone, were still open after 40
+beside the rest, and so were their damaged copies, whose second engine goes
+on after the first has failed. CI now runs the other ten proofs, and ``make
+signoff`` runs all twelve. The step times of that run (seconds)::
+
+    layout synth: 30
+    layout place: 73
+    layout route beside the placed checks: 676
+    layout eco through its routing: 266
+    layout signoff routing: 1240
+    layout signoff sdc,constrained,exceptions,macros,grid,placement,slack,frozen: 1199
+    layout final checks: 1488
+    function signoff lock,design,bench,mutants,coverage: 1137
+
+The sign-off's routing check bounds the layout part. Its log in run 31
+shows where the time goes: the export of every shape took a minute, the
+check's own comparison of the shapes with the nets 12 minutes on one core
+(``shapes.tsv`` to ``nets.def``), and then six tiles of the router's DRC
+check (three strips at two grid sizes) ran one after another, 2.6 to 6.6
+minutes each, 26 minutes in all. Its ``-j`` does not run the tiles side by
+side, and at ``-j 3`` in CI the check took 21 minutes, against 26 at ``-j 2``
+in release 1.1's CI. The constraint checks
+(``sdc``, ``constrained``, ``exceptions``) take about as long beside it.
+
+The run after that change passed on a clean clone with an empty HOME in 40
+minutes 36 seconds (``all: 2435 s``): the layout part 2,384 s (release 1.1's
+flow 798 s to the GDS, the ECO 241 s, the final checks 1,350 s, in which the
+routing check took 1,108 s and the other layout checks 1,093 s), the function
+part 1,116 s, and the own part, with the ten proofs in 977 s, well inside
+them. CI stays over its 30 minutes, bounded by the routing check after the
+flow and the ECO.
