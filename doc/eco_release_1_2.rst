@@ -39,8 +39,8 @@ The sorter change
 
 The noise accumulator already adds in two halves of 20 bits, with the carry
 into the upper half taken one cycle late, and its operand is the registered
-sum of the lanes' sums (``round_sum``, 28 bits). After the merge we load each
-peak in turn into ``round_sum``, inverted and with ``4'hF`` above it, through
+sum of the lanes' sums (``round_sum``, 28 bits). After the merge each
+peak goes in turn into ``round_sum``, inverted and with ``4'hF`` above it, through
 an 8-to-1 select on the 24-bit ``top_value`` entries indexed by a 3-bit step
 count. The accumulator then adds it with a carry in of 1 into the lower half
 and twelve ones above ``round_sum`` in the upper half. Each step so adds
@@ -156,7 +156,7 @@ drives 179.
 Estimate
 --------
 
-We estimated the ECO from the RTL change before writing the stage script:
+The ECO was estimated from the RTL change before the stage script was written:
 
 ======================================  ==================  ======================================
 Part                                    Cells added         Nets touched
@@ -171,7 +171,7 @@ Total                                   about 300           about 600
 ======================================  ==================  ======================================
 
 Cells that no longer serve go, which should be few, because the adders stay.
-The router may also move wires of nets next to the changed ones, so we bound
+The router may also move wires of nets next to the changed ones, so the plan bounds
 the rerouted nets at twice the estimate. A trial of the netlist change on
 the scan view, run before the stage script was written, counted 242 new
 gates, 5 new registers, 2 cells removed and 570 nets with other pins, in line

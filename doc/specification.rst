@@ -10,7 +10,7 @@ eight strongest hypotheses and a noise-floor sum to the tracking channels.
 Configuration, the spreading code and the results also travel on the chip's
 register ring.
 
-We close the block flat as one level, ``acq``, on IHP SG13G2 at 130 MHz with
+The block is closed flat as one level, ``acq``, on IHP SG13G2 at 130 MHz with
 the restricted cell list. At the twelve lanes chosen at the first synthesis
 it holds about 98,600 standard cells and 13 SRAMs. The lanes are the only
 repeated unit, and they hang on buses that run the length of the strip, so a
@@ -110,7 +110,7 @@ while no search runs are copied and discarded.
 
 The samples arrive at 4.092 Msps, nominally on every fourth cycle of the
 16.368 MHz sample clock. A block therefore takes 176 sample clock cycles, or
-10.753 us, which is 1,397.9 cycles of the core clock. We call this the block
+10.753 us, which is 1,397.9 cycles of the core clock. This is the block
 period of 1,398 core cycles. All the per-block work of the core must fit into
 it.
 
@@ -298,8 +298,8 @@ output buffer, which is freed only by the transfer of its last word, so a
 packet once started always completes and the next search cannot overwrite it.
 The results stay in the core until the ring domain has taken its snapshot.
 
-The report must start within one block period of the last sample. We budget
-it as follows, for twelve lanes (``COLUMNS`` = 4):
+The report must start within one block period of the last sample. The budget
+is as follows, for twelve lanes (``COLUMNS`` = 4):
 
 =====================================================================  ===========
 Step                                                                   Core cycles
@@ -926,7 +926,7 @@ lead shrinks with the cells to about a third, while the DIN hold is still
 0.37 ns. With the hold uncertainty (0.05 ns) and the register's
 clock-to-output (about 0.14 ns) a DIN path needs about 0.28 ns of lead to
 meet hold with no hold cell, so the slow-corner lead must be about 0.9 ns or
-more. We first aimed at 0.6 ns, which gave 0.11 to 0.26 ns at the fast
+more. The first aim was 0.6 ns, which gave 0.11 to 0.26 ns at the fast
 corner. Every DIN path then leaned on hold cells padded to the flow's margin
 (about 1,900 cells, 0.6% of the cell area), and sign-off read +0.018 ns of
 hold at one DIN pin. The aim is now 1.1 ns, which gives about 0.3 to 0.45 ns
@@ -1066,10 +1066,10 @@ register below the level late, and the core clock's registers spread over
 0.38 ns instead of 0.21 ns. A level below a clock gate is
 never used, and a level keeps its fanout within 8. For a bank the read
 register is the one on its read data, and for the code RAM, whose read data
-passes a mux first, a register of the code feed stands in. Our clock report
+passes a mux first, a register of the code feed stands in. The project's clock report
 gives insertion delay, skew and the memory offset per column at both corners.
 
-We first drew the trunk by hand, with a tap per column and at each end in
+The trunk was first drawn by hand, with a tap per column and at each end in
 both bands, and gave the builder only the tap nets and the gated nets. It
 then built a separate tree under each, which it did not balance: the taps
 arrived 0.49 to 0.79 ns after the root, the gated branches up to 1.03 ns, and

@@ -70,8 +70,8 @@ Survivor   Mutant                                              Why no run catche
 Survivors answered
 ------------------
 
-We ran ``signoff run signoff/acq.toml --only
-lock,design,bench,mutants,coverage`` before the changes below
+``signoff run signoff/acq.toml --only
+lock,design,bench,mutants,coverage`` ran before the changes below
 (``build/signoff/tests_before``) and after them
 (``build/signoff/tests_work``). Both drew the same mutants, and the first
 left the seven survivors listed above.
@@ -80,7 +80,7 @@ Survivors 2 and 103 both sit in lane 9's list of eight in the sorter, not in
 lane 2 as the flat index suggests, because the mutation check's netlist
 holds the lists highest lane first. ``list_value[550]`` is bit 22 of entry 1
 and ``below[20]`` the compare of entry 3, which the report words of the two
-mutants confirm. We added the ``seven_peaks`` case, in which a direct path
+mutants confirm. The ``seven_peaks`` case was added, in which a direct path
 and an echo of one satellite arrive in lane 9 at hypotheses 301 and 350, so
 that lane 9 holds seven of the eight peaks and its list takes new sums at
 every place. Both mutants then give wrong peaks::
@@ -164,8 +164,8 @@ Survivor 102
 Survivor 102 keeps lane 2's ``stage_valid`` when a go or a stop arrives
 (``rtl/acq_lane.sv:507`` in the mutation check). After a stop in mid-sweep
 the lane finishes the hypotheses already in its adder tree: their bank words
-are written, and in the last block their final sums go to the sorter. We
-applied the survivor by hand to a copy of the RTL and ran all twelve runs on
+are written, and in the last block their final sums go to the sorter. The
+survivor was applied to a copy of the RTL, and all twelve runs ran on
 it and on the design, with a probe bound into the core that logged each
 stop, each late sum at the sorter, each sorter clear and each result copy.
 The probe and the copy stayed in the build folder.
@@ -182,7 +182,7 @@ later::
     PROBE snapshot 20 core cycles after the stop
     PROBE sorter clear 5798 cycles after the stop
 
-We then went through every place where the late writes and sums could
+Every place was then examined where the late writes and sums could
 show. The ring copies the results 20 to 24 core cycles after the stop in
 every run, after the last late sum, and takes zeros for the peaks, the noise
 sum, the first block, the block count and ``SAT`` after any outcome but
@@ -224,7 +224,7 @@ and ``make mutant-proofs-test`` fails each of them on a damaged copy::
     SBY  5:42:22 [mutants_late] summary:   failed assertion late_sums_top._witness_.check_1216 at late_sums_top.sv:371.7-371.44 step 185
     every proof fails on its damaged copy, as it must
 
-We ran ``signoff run signoff/acq.toml --only bench,mutants,coverage -j 4``
+``signoff run signoff/acq.toml --only bench,mutants,coverage -j 4`` ran
 once after the changes (``build/signoff/m102``), against the run before
 them (``build/signoff/tests_work``). The draw is the same, and survivor 102
 still counts as a survivor there, since the sign-off does not read the
@@ -263,7 +263,7 @@ cover other clock ratios.
 Ring reset during a code write
 ------------------------------
 
-While building the core model we found that a ring reset could turn a code
+The core model's construction showed that a ring reset could turn a code
 write into a START. The ring node reset ``cmd_kind`` to START at once,
 while the request could still sit in the core's synchronizer with the ring
 reset flag not yet up. If the reset came in the two core cycles before the
@@ -282,7 +282,7 @@ loader's check, which sees the reset flag and drops it with
 ``CODE_DROPPED``. An ABORT caught in the same two cycles was read as a START
 before, which a running search ignores, so the search went on and reported.
 It now reaches the sequencer and ends the search during the reset, with no
-report, ``ACTIVE`` 0 and ``OUTCOME`` at ``NONE``. We saw both in a sweep of
+report, ``ACTIVE`` 0 and ``OUTCOME`` at ``NONE``. Both were seen in a sweep of
 ABORT against a ring reset on a copy of the bench, which stayed in the build
 folder. The interface specification now states both outcomes of a caught
 ABORT (Resets), and that a caught command never starts a search. No run
@@ -463,7 +463,7 @@ from the assertion of a 500 ns ring reset, one ring cycle apart except
 inside the reset. Five more steps move the reset in tenths of a ring cycle
 across the edge at which the node raises the request. *Testbench of acq*,
 section ABORT across a ring reset, gives the endings that each step may
-have. We ran it with ``make bench-abort-reset``, which builds it as the
+have. It ran with ``make bench-abort-reset``, which builds it as the
 sign-off builds the bench, and as an extra bench in a copy of
 ``signoff/acq.toml`` with ``--only bench`` and ``--only coverage``. The
 bench check does not run extra benches, and the coverage check ran it and

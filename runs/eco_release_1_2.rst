@@ -95,8 +95,8 @@ Hold, fast (flow)                                      +0.074 ns
 ===========================================  ========  ===========  ==========
 
 The rerouted nets are the 577 new nets, the 302 released nets that gained
-or lost a pin, and about 580 released nets that the router moved aside to
-We tried three ways of keeping the router off the other nets, on the
+or lost a pin, and about 580 released nets that the router moved aside.
+Three ways were tried of keeping the router off the other nets, on the
 stages as they stood before the reset leaves and the margin above were
 settled, counting the nets whose wires differ from release 1.1's DEF:
 
@@ -116,7 +116,7 @@ lies, which moved fewer neighbours. That routing is the stage's now
 among the sorter's own logic (65% utilization there), and each of them
 needs pin access and tracks, so some neighbours move. The one way left is to
 hold every other net as special wiring in a scratch session and splice the
-new routes back, which we have not tried. The target stays open in
+new routes back, which was not tried. The target stays open in
 ``signoff/pending`` with the best figure.
 
 .. image:: eco_cells.png

@@ -40,7 +40,7 @@ activity. The 22,463 pins of the ungated clock network keep the timer's own
 two edges a period, which differ from the simulated density by at most
 5e-5. ``flow/power_breakdown.py`` groups the instances.
 
-The layout is flat, so we group by instance name. Registers, clock gates
+The layout is flat, so the breakdown groups by instance name. Registers, clock gates
 and macros keep their RTL path (``g_column[1].g_lane[4].u_lane.e3_n[7]``), and
 the cells added by the layout carry their step's prefix (``clkbuf_``,
 ``reset_u_``, ``rebuffer``, ``fanout``, ``load_slew``, ``max_cap``, ``hold``,
@@ -76,14 +76,14 @@ tool's own groups to 0.01 mW::
     Clock                1.6126e-02 1.9582e-02 2.2923e-06 3.5710e-02  24.1%
     Macro                4.3594e-02 2.0111e-05 4.8019e-06 4.3619e-02  29.4%
 
-We read the same activity, parasitics and Liberty, so the macros, the clock
+The breakdown reads the same activity, parasitics and Liberty, so the macros, the clock
 trees and the logic agree with the sign-off to 0.05 mW. Of the difference of
 35.55 mW, 35.48 mW lies in the flip-flops (34.37 mW in ``sg13g2_sdfrbpq_1``,
 1.11 mW in ``sg13g2_sdfrbpq_2``). The two timers weigh the flip-flop's clock pin
 differently. The kit's Liberty gives the ``CLK`` pin of these cells seven
 internal power tables, each under a state condition (``when``), and one
 table without a condition. The place-and-route tool takes that table for
-the states that no condition names, which is how we read Liberty. The timer
+the states that no condition names, which is how this breakdown reads Liberty. The timer
 of the sign-off's power check adds it at full weight on top of the state
 tables, so it counts the clock pin a second time in every state that a
 condition names. No third tool was run to settle which reading is right. Take the sorter register
@@ -97,7 +97,7 @@ default table once.
 
 The tables below give this run's figures, with the sign-off's figure
 grouped the same way where it helps. The sign-off's 184.0 mW stays the
-figure of record. By our reading of Liberty the block draws about 148 mW on
+figure of record. By this breakdown's reading of Liberty the block draws about 148 mW on
 this workload.
 
 Units
@@ -285,7 +285,7 @@ What was not measured
 - The SRAMs' power comes from their Liberty views alone, so the bank and
   code RAM figures are estimates.
 - Logic is shared out to units and groups by the loads that it feeds. This
-  is our convention, not a measurement. Across the unit and group borders it
+  is the breakdown's convention, not a measurement. Across the unit and group borders it
   moves at most the 13.4 mW of combinational power. The clock tree's share by
   group is an estimate of the same kind and is not in the group totals.
 - The enable rates of the sorter, the report, the broadcast stages, the front

@@ -13,7 +13,7 @@ measures the change with the power breakdown on both layouts, grouped the
 same way.
 
 On the release 1.1 layout (run 23) the sign-off's power check reads
-109.11 mW, down from 185.61 mW on the release 1.0.1 layout (run 22). Our
+109.11 mW, down from 185.61 mW on the release 1.0.1 layout (run 22). The layout tool's
 timer reads 97.13 mW, down from 150.01 mW. The plan expected about 120 mW.
 Run 23 ran only the sign-off's power, slack, electrical and clock checks
 on that layout. The release's whole sign-off is recorded in the runs table.
@@ -55,7 +55,7 @@ first breakdown, made before the gates were added, printed the same counts
 for every condition that both runs count (for example 352 carrier steps,
 4,440 window steps and 7,680 bank selects in lane 0) and the same window.
 
-We ran::
+The run was::
 
     make power-breakdown ACQ_BUILD=build/acq_v1.0.1 POWER_SIGNOFF=build/signoff/release POWER_DIR=...
     make power-breakdown ACQ_BUILD=<copy of build/acq> POWER_SIGNOFF=build/signoff/power_gated POWER_DIR=...

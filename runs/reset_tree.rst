@@ -26,7 +26,7 @@ same scripts and read with the flow's own extraction at the slow corner in
 The recovery margin was therefore whatever repair happened to leave, and one
 trial placement before run 10 missed by 0.35 ns.
 
-Run 14 built a tree of our own in the placement, before repair. The clears
+Run 14 built the project's own reset tree in the placement, before repair. The clears
 are halved across the wider side of their box until no group holds more
 than eight, a buffer goes to the middle of each group, and the buffers are
 grouped again level by level. Repair still owned the tree's nets, and cut
