@@ -223,3 +223,122 @@ routing check took 1,108 s and the other layout checks 1,093 s), the function
 part 1,116 s, and the own part, with the ten proofs in 977 s, well inside
 them. CI stays over its 30 minutes, bounded by the routing check after the
 flow and the ECO.
+
+Kit's extra DRC rules on the ECO's layout
+-----------------------------------------
+
+``signoff run signoff/acq_extra_rules.toml --only drc -D layout=LAYOUT``
+started at 08:52 on a copy of the ECO's final DEF and GDS as run 31 read
+them, as the first job of its session. Run 32's clean build below rebuilt
+that layout: its final DEF equals the copy byte for byte, and its GDS
+differs only in the dates of the library and cell headers (every other
+record of the 17,286,817 compared equal). The decks ran four at a time.
+For their first 20 minutes only run 32's build ran beside them; from then
+on run 32's make ran beside them on other cores, and its two sign-offs were
+killed for want of memory (below), while the DRC run went on. By each
+deck's own log lines (time, and memory at its end):
+
+=============================================  =======  ========  ===========
+Deck                                           Markers  Time (s)  Memory (GB)
+=============================================  =======  ========  ===========
+Main rules, front end                          0        1,209     4.4
+Main rules, back end                           0        1,261     3.8
+Main rules, wells                              0        841       2.3
+Extra: LU.a                                    0        1,388     1.8
+Extra: LU.d                                    0        3,736     2.3
+Extra: LU.d1                                   0        3,614     2.9
+Extra: LU.c, LU.c1                             0        8,580     4.2
+Extra: 90 rules of the fifth deck (M1 and up)  0        1,643     4.6
+Extra: 181 rules (NW, pSD, CntB, Seal, Pad,    0        16,963    6.3    
+MIM, devices and others)
+=============================================  =======  ========  ===========
+
+Every deck ended with no marker, and the run passed::
+
+    PASS  drc          3 of 3 items passed, 17760 s
+    SIGNOFF PARTIAL acq (not signed off): 1 passed; not run: lock, design, ...
+
+The last deck ran 4 h 43 min on one core, within the configuration's 300
+minutes. A one-minute sampler of the machine's used memory read at most 46.2
+GB, beside run 32's make; the decks took about 21 GB of it while four ran.
+The density rules were not checked, as the run's note says, and the SRAMs
+are the kit's black boxes.
+
+Run 32: the record of release 1.2
+---------------------------------
+
+Run 32 is ``make signoff SIGNOFF_FLAGS="--record -j 8"`` on a clean clone
+of commit ``d2674df`` (run 31's stages, with the record's pending row
+taken out), made in two steps: ``make gds handoff eco-handoff`` first,
+which rebuilt both layouts and their views in 992 s, and then ``make
+signoff`` in the same clone. The rebuilt release 1.1 final DEF equals run
+27's byte for byte, and the ECO's equals run 31's. The hand-off views equal
+the committed ones (the LEF and both Liberty files), so ``views/`` stays as
+it is.
+
+Beside the extra DRC rules' four decks (about 21 GB), both sign-offs of
+the make were killed by the kernel for want of memory, the base one after
+its ``slack`` check and the ECO's after ``crossings``, as in release 1.1's
+run 27. The rest of the make ran to its end, and every own check and
+failing input passed but one: ``make mutant-proofs-test``, in which the
+damaged copy of task ``late`` stopped before its proof with a crash of the
+proof tool's status database (``sqlite3.OperationalError: disk I/O
+error``), so that the test reported that copy as not failing and failed, as
+it must for a proof that did not run. Run again alone in the same clone, it
+passed in 392 s: every task failed on its damaged copy. Everything else
+passed in the make: the four-state reset checks and their failing inputs,
+the cell audit's tests, the floorplan check, the scan flush of both
+layouts (8 chains, 24,636 and 24,642 registers) and their failing inputs,
+the equivalence of both final netlists (release 1.1's with its RTL, the
+ECO's with the patched RTL) and their damaged copies, the own layout checks
+and the view checks on both layouts, the twelve mutant proofs, the gate
+checks of both, the reset report, the ABORT sweep across a ring reset with
+its failing copies, and both saturation runs.
+
+The two sign-offs then ran again alone in the same clone, one after the
+other, as ``signoff run signoff/acq_eco.toml --record -j 8`` and
+``signoff run signoff/acq.toml --record -j 8``, beside only the last deck
+of the extra rules. The ECO's ended::
+
+    PASS  frozen       6 of 6 items passed, 1142 s
+    PASS  routing      6 of 6 items passed, 3166 s
+    PASS  lvs          11 of 11 items passed, 3535 s
+    PASS  gatesim      24 of 24 items passed, 3913 s
+    PASS  power        5 of 5 items passed, 3991 s
+    PASS  drc          3 of 3 items passed, 4215 s
+    PASS  mutants      2 of 2 items passed, 4658 s
+    PASS  ir           2 of 2 items passed, 5064 s
+    OPEN  goals        10 of 11 items passed, 0 s
+            fail nets_rerouted: 1461 (at most 1200) [open: ...]
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN acq-eco (not signed off): 30 passed; open: goals; not applicable: levels, faults, record
+
+Its figures equal run 31's: setup +0.796 ns, hold +0.073 ns, 106.14 mW,
+94,708 cells synthesized, latency 1,236 cycles. ``make eco-own-checks``,
+run again on its parasitics, gave the same 14 passes (skew 0.266 ns,
+memory lead 1.192 to 1.350 ns slow and 0.470 ns fast, hold cells 0.325%).
+The base configuration ended:
+
+    PASS  power        5 of 5 items passed, 2015 s
+    PASS  routing      6 of 6 items passed, 2451 s
+    PASS  gatesim      24 of 24 items passed, 3289 s
+    PASS  lvs          11 of 11 items passed, 3404 s
+    PASS  drc          3 of 3 items passed, 3426 s
+    PASS  ir           2 of 2 items passed, 3565 s
+    PASS  mutants      2 of 2 items passed, 3898 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS acq: 30 passed; not applicable: frozen, levels, faults, record
+
+Its figures equal run 27's to the last digit that ``runs/signoff.csv``
+keeps (setup +0.918 ns, hold +0.073 ns, 106.23 mW), so the base rows of the
+file are unchanged, and the ECO's seventeen rows are new. Coverage is 98.8%
+of lines and 98.9% of branches in both, and the mutation check caught
+86.7% and 85% of the draw's 30 and 20 by the locked bench alone in both,
+with the same survivors as run 31 (4, 11, 21 and 101). The ECO's sign-off took 85 minutes beside the last
+deck, the base one 65 minutes after it.
+
+Still to come for release 1.2: ``signoff run signoff/acq_eco.toml
+--release`` and the tag ``v1.2``. With the rerouted nets open, the release
+bars cannot pass on the ECO's configuration, since they fail any open item;
+the run is to show that nothing else fails them.

@@ -16,3 +16,20 @@ acq,setup_slack_ns,0.918186
 acq,synth_cells,94340
 acq,timed_endpoints,150687
 acq,wire_length_um,9.22454e+06
+acq-eco,bench_blocks_dropped,0
+acq-eco,bench_report_latency_cycles,1236
+acq-eco,bench_search_end_ns,150934
+acq-eco,bench_search_start_ns,59054
+acq-eco,cell_area_um2,2.45446e+06
+acq-eco,core_area_um2,6.61829e+06
+acq-eco,die_area_um2,6.71238e+06
+acq-eco,excepted_endpoints,52670
+acq-eco,exceptions,21
+acq-eco,hold_slack_ns,0.072993
+acq-eco,max_delays_ns,7.692
+acq-eco,period_ns,7.692
+acq-eco,power_mw,106.137
+acq-eco,setup_slack_ns,0.796182
+acq-eco,synth_cells,94708
+acq-eco,timed_endpoints,150723
+acq-eco,wire_length_um,9.33582e+06
