@@ -213,7 +213,7 @@ Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)
 
 These figures are release 1.2's, from ``make clock-arrivals
 ACQ_BUILD=build/eco`` (``flow/clock_arrivals.tcl``) on the ECO's layout of
-run 31, which reads the hand-off SPEF and constraints in the timer. Release
+runs 31 and 32 (the same final DEF), which reads the hand-off SPEF and constraints in the timer. Release
 1.1's (runs 26 to 28) had 22,761 core registers and a mean of 2.424 and
 1.051 ns. The clock gates of release
 1.1 made the core clock's tree about 0.45 ns deeper than release 1.0.1's
