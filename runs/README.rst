@@ -41,6 +41,7 @@ clocks before the clock tree. Area counts standard cells only.
 30  1.2 ECO stages              12     routed, ECO   +0.729    0         +0.074    n/r       0      2.455 mm2
 31  1.2 ECO, whole sign-off     12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
 32  release 1.2 record          12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
+33  release bars, 1.2          12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 From run 8 on, clocks are propagated through the built tree, hold is the

@@ -338,7 +338,29 @@ of lines and 98.9% of branches in both, and the mutation check caught
 with the same survivors as run 31 (4, 11, 21 and 101). The ECO's sign-off took 85 minutes beside the last
 deck, the base one 65 minutes after it.
 
-Still to come for release 1.2: ``signoff run signoff/acq_eco.toml
---release`` and the tag ``v1.2``. With the rerouted nets open, the release
-bars cannot pass on the ECO's configuration, since they fail any open item;
-the run is to show that nothing else fails them.
+Run 33: the release bars
+------------------------
+
+Run 33 is ``signoff run signoff/acq_eco.toml --release -j 14 --out
+build/signoff/acq-eco-release`` on run 32's clone and build, alone on the
+machine. Its last check ended at 2,434 s, and it ended::
+
+    PASS  frozen       6 of 6 items passed, 888 s
+    PASS  gatesim      24 of 24 items passed, 1412 s
+    PASS  power        5 of 5 items passed, 1496 s
+    PASS  routing      6 of 6 items passed, 1688 s
+    PASS  mutants      2 of 2 items passed, 1708 s
+    PASS  ir           2 of 2 items passed, 2111 s
+    PASS  lvs          11 of 11 items passed, 2342 s
+    PASS  drc          3 of 3 items passed, 2434 s
+    FAIL  goals        10 of 11 items passed, 0 s
+            fail nets_rerouted: 1461 (at most 1200) [open: ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL acq-eco (not signed off): 31 passed; failed: goals; not applicable: levels, faults
+
+With the rerouted nets open, the release bars cannot pass on the ECO's
+configuration, since they fail any open item; every other check passed
+under them, and the record check found all 19 figures of run 32 within
+its 2%. Its note that the kit's extra rules were not run, as a release of
+over 10,000 cells leaves them out, is answered by the run of those rules
+above. Release 1.2 is cut with that target open and tagged ``v1.2``.
