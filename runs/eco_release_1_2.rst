@@ -145,8 +145,8 @@ Run 31: the whole sign-off of the ECO
             error run: runs/signoff.csv has no row for acq-eco: run once with --record, and commit it
     SIGNOFF FAIL acq-eco (not signed off): 30 passed; failed: goals, record; not applicable: levels, faults
 
-Both misses stand in ``signoff/pending``. The record needs the record run of
-``make signoff``, which is still to come. Two earlier attempts of this run
+Both misses stood in ``signoff/pending``. The record needed the record run
+of ``make signoff``, which run 32 made (below), and its row went. Two earlier attempts of this run
 found faults that the stages now mend: three nets over the antenna ratio
 (231, 207 and 201 against 200) after the router's first pass, and one reset
 leaf with 14 loads. The figures, beside run 27's for release 1.1:
