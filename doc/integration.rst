@@ -18,6 +18,28 @@ generated from that layout. It replaces the layout of release 1.0 (commit
 and the clock tree stage picks the memory clock taps by timing each level, so
 the whole layout was built again.
 
+Release 1.3
+-----------
+
+Release 1.3 changes nothing at the pins and two behaviours on the ring and
+the peak link (*Release 1.3: block discards and the result commit*). The
+core now discards blocks while a report waits on ``pk_ready``, so a search
+gets the first block that completes after its START however long the
+previous report was held, and a START repeated while refused no longer
+ends in ``OVERRUN``. After a search the ring domain copies the results three
+ring cycles before ``ACTIVE`` falls, and records ``CORE_RESET`` with zero
+results if it sees a core reset in those cycles, so ``ACTIVE`` falls three
+ring cycles later than in release 1.2 and the result registers are to be read
+once it reads 0 (*Badgerhole-ACQ interface*, Searches). Software that polls
+``ACTIVE`` before it reads the results needs no change.
+
+The layout is release 1.2's with 25 cells added and 7 removed beside the
+ring node and the sequencer at the south-east, and the netlist update
+rewired 53 nets. The abstract is the same file, and the timing views were
+written again. Their timing tables differ from release 1.2's by at most
+0.006 ns (the minimum period of ``ring_clk``), and the clock trees are
+release 1.2's.
+
 Release 1.2
 -----------
 
@@ -207,13 +229,14 @@ Clock         Corner  Registers  Min (ns)  Mean (ns)  Max (ns)
 ``clk``       fast    22,767     0.982     1.052      1.128
 ``smp_clk``   slow    795        0.886     0.903      0.920
 ``smp_clk``   fast    795        0.369     0.396      0.405
-``ring_clk``  slow    1,080      0.975     0.990      0.999
-``ring_clk``  fast    1,080      0.433     0.440      0.450
+``ring_clk``  slow    1,081      0.975     0.990      1.002
+``ring_clk``  fast    1,081      0.433     0.440      0.450
 ============  ======  =========  ========  =========  ========
 
-These figures are release 1.2's, from ``make clock-arrivals
-ACQ_BUILD=build/eco`` (``flow/clock_arrivals.tcl``) on the ECO's layout of
-runs 31 and 32 (the same final DEF), which reads the hand-off SPEF and constraints in the timer. Release
+These figures are release 1.3's, from ``make eco-1-3-clock-arrivals``
+(``flow/clock_arrivals.tcl``) on release 1.3's final layout, which reads the
+hand-off SPEF and constraints in the timer. The trees are release 1.2's, and
+only the ring clock gained a register, the node's new end count bit. Release
 1.1's (runs 26 to 28) had 22,761 core registers and a mean of 2.424 and
 1.051 ns. The clock gates of release
 1.1 made the core clock's tree about 0.45 ns deeper than release 1.0.1's
@@ -347,8 +370,9 @@ Resets
 asynchronously, and may come in any order and at any time. The chip needs no
 synchronizer for them, because their release is synchronized inside the
 block. Each must be held low for at least 500 ns, whatever its source, and
-the clocks may run or stop meanwhile. After a reset rises, the first two
-rising edges of its clock take nothing at the domain's ports.
+the clocks may run or stop meanwhile. In functional mode, the first two
+rising edges of its clock after a reset rises take nothing at the domain's
+ports.
 
 =================  ===============  =================================================================
 Reset              Domain           Effect when asserted alone
@@ -366,7 +390,8 @@ Reset              Domain           Effect when asserted alone
 =================  ===============  =================================================================
 
 The full rules are in *Badgerhole-ACQ interface*, Resets. In test mode the
-reset synchronizers are bypassed, and the tester drives the resets directly.
+reset synchronizers are bypassed, the tester drives the resets directly, and
+a port can take input at the first edge after its reset rises.
 
 Register ring
 -------------
@@ -388,17 +413,17 @@ clock domain and needs no lockup latch, and the block has none.
 =====  ============  =========  ===============================================
 Chain  Clock         Registers  Place
 =====  ============  =========  ===============================================
-0      ``clk``       3,790      column 0
-1      ``clk``       3,791      columns 0 and 1
-2      ``clk``       3,790      columns 1 and 2
-3      ``clk``       3,791      columns 2 and 3
-4      ``clk``       3,790      column 3 and the east end
-5      ``clk``       3,791      east end
+0      ``clk``       3,793      column 0
+1      ``clk``       3,794      columns 0 and 1
+2      ``clk``       3,793      columns 1 and 2
+3      ``clk``       3,794      columns 2 and 3
+4      ``clk``       3,793      column 3 and the east end
+5      ``clk``       3,800      east end
 6      ``smp_clk``   795        sample front end and its reset synchronizer
-7      ``ring_clk``  1,080      ring node, its reset synchronizer and flags
+7      ``ring_clk``  1,081      ring node, its reset synchronizer and flags
 =====  ============  =========  ===============================================
 
-The chains hold 24,618 registers. To shift, the tester holds ``scan_en`` and
+The chains hold 24,643 registers in release 1.3 (``build/eco_1_3/netlist/scan_chains.txt``). To shift, the tester holds ``scan_en`` and
 ``test_mode`` high and runs all three clocks at 25 MHz, the rate at which the
 shift mode was timed. In functional mode the chip holds ``scan_en`` and
 ``test_mode`` low and ignores ``scan_out``, which follows the last register

@@ -69,12 +69,20 @@ dropped. The number is 24 bits wide and wraps from ``24'hFFFFFF`` to 0.
 The sample domain holds two block buffers. At the first sample of a block it
 takes a free buffer. If neither buffer is free at that moment, the whole
 block is dropped, even if a buffer becomes free before the block ends. A
-buffer is free again once the core has copied its block. The core copies a
-block only when every lane is ready for it, which at any sample rate up to
-the nominal one is well before the next block completes, so blocks are
-dropped only when the core is held in reset or the sample rate is too high.
+buffer is free again once the core has taken its block, whether it copies
+the block or discards it.
 
-The core discards blocks while no search is running.
+The core copies blocks only while a search runs, and only when every lane is
+ready for the next one. At any sample rate up to the nominal one (at most 44
+samples in any 176 consecutive ``smp_clk`` cycles) that is well before the
+next block completes. At any other time a block is discarded as soon as it
+is offered, one offer per handshake: from the take of a search's last block
+on, while an overrun or a torn copy ends a search, and whenever no search
+runs. The buffers therefore stay free while a report waits on ``pk_ready``.
+The one exception is a START's configuration copy. A block offered while the
+copy is in progress is held, and it becomes the search's first block. Blocks
+are dropped only when the core is held in reset, or when the sample rate is
+too high during a search.
 
 Peak report
 -----------
@@ -122,7 +130,9 @@ transfers. Once the header has been presented, the packet always completes,
 whatever START, abort or sample reset arrives meanwhile. Only a core reset
 cuts it short. The report of a search starts no later than 1,398 core cycles
 after the ``smp_clk`` edge that takes the last sample of its last block,
-provided ``pk_ready`` is high and the samples arrive at the nominal rate.
+counted in rising edges of ``clk`` up to the one at which the header
+transfers, provided ``pk_ready`` is high and the samples arrive at the
+nominal rate.
 
 Register ring
 -------------
@@ -143,8 +153,9 @@ S4      ``{0, 8'h00}``          ``{0, 5'b0, BUSY, REFUSED, SERVED}``
 ``W`` is 1 for a write. The node copies every symbol from ``ring_in`` to
 ``ring_out`` two ``ring_clk`` cycles later. It changes only S2, S3 (reads) and
 S4 of frames whose ADDR is ``NODE_ADDRESS``. A symbol with bit 8 set always
-starts a new frame, and a frame cut short by it is ignored. Symbols with bit
-8 clear outside a frame are idle and pass unchanged. While the ring domain is
+starts a new frame. S2 and S3 of a read are replaced as they pass even if the
+frame is then cut short, and a cut frame writes nothing. Symbols with bit 8
+clear outside a frame are idle and pass unchanged. While the ring domain is
 in reset ``ring_out`` is ``9'h000``.
 
 In the returned S4, ``SERVED`` is 1 for every frame addressed to the node.
@@ -197,11 +208,14 @@ Bit    Name              Meaning
 =====  ================  ==================================================================
 0      ``ACTIVE``        a START was accepted and its search has not ended
 1      ``BUSY``          a core-bound command is still crossing
-2      ``CORE_RESET``    the core is in reset, or was within the last few ring cycles, or the
-                         ring domain left its own reset within the last few ring cycles
-3      ``SMP_RESET``     the sample domain is in reset, or was within the last few ring cycles
-4      ``CMD_DROPPED``   sticky: a core-bound command was dropped by a core reset
-5      ``CODE_DROPPED``  a code write was dropped by a ring reset (cleared by the next code write)
+2      ``CORE_RESET``    the core is in reset, or was within the last 12 ring cycles, or the
+                         ring domain left its own reset within the last 12 ring cycles
+3      ``SMP_RESET``     the sample domain is in reset, or was within the last 5 ring cycles
+4      ``CMD_DROPPED``   sticky: the core was in reset while a sent core-bound command was
+                         pending, which is from its S4 until the core's acknowledge reaches
+                         the ring domain, at most 4 ring cycles later
+5      ``CODE_DROPPED``  a code write was dropped by a ring reset (kept through a ring reset,
+                         cleared by the next code write or by a core reset)
 7:6    0
 =====  ================  ==================================================================
 
@@ -213,7 +227,7 @@ writes. ``STATUS`` writes are never refused.
 =====  ==============  ============================================================
 Value  Name            Cause
 =====  ==============  ============================================================
-0      ``NONE``        no search has ended since the ring reset
+0      ``NONE``        no search has ended since the ring domain left its reset
 1      ``DONE``        the report was sent
 2      ``ABORTED``     ABORT before the report started
 3      ``OVERRUN``     a block was dropped during the search
@@ -222,10 +236,12 @@ Value  Name            Cause
 6      ``CORE_RESET``  a core reset during the search
 =====  ==============  ============================================================
 
-After a search ends with ``DONE`` the result registers hold its results.
-After any other outcome the peak, noise, first block and block registers
-read 0. They change only when a search ends, and a ring reset
-clears them.
+Once ``ACTIVE`` reads 0 after a search, the result registers hold its final
+values. After ``DONE`` they hold its results, and after any other outcome
+the peak, noise, first block and block registers read 0. They then keep these
+values until the next search ends or a ring reset clears them. While
+``ACTIVE`` still reads 1 they may hold a copy that is about to be replaced
+(see `Searches`_), so they should be read only once ``ACTIVE`` reads 0.
 
 Writes and their outcomes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,9 +279,10 @@ Command spacing
 START, ABORT and ``CODE_DATA`` writes are core-bound commands. Each crosses
 to the core and back before the next can be sent, and ``BUSY`` covers that
 time. A core-bound command whose S0 comes at least 12 ring cycles after the
-S0 of the previous core-bound command is never answered busy, except after a
-START, which needs 48 ring cycles. Back-to-back frames (one every five ring
-cycles) are answered busy, and the originator retries them.
+S0 of the previous core-bound command that was sent is never answered busy,
+except after a START, which needs 48 ring cycles. Frames answered busy or
+refused do not count. Back-to-back frames (one every five ring cycles) are
+answered busy, and the originator retries them.
 
 Searches
 --------
@@ -295,15 +312,23 @@ A search ends in one of these ways, at the first that happens:
 The core starts the report three core cycles before ``pk_valid`` rises with
 the header. An ABORT that the core takes in that cycle or earlier ends the
 search, and one taken later is ignored and the report completes. The sample
-reset status has the same boundary.
+reset status has the same boundary. An ABORT reaches the core at most 12 core
+cycles after the ring edge that takes its S4, and the sample reset status at
+most 4 core cycles after ``smp_rst_n`` falls.
 
-After the search ends, ``ACTIVE`` falls within a few ring cycles and the
-result registers change once. The ring domain takes the results only when it
-sees the search end, so a core reset within four ring cycles after the last
-word of a report transfers may leave ``OUTCOME`` at ``CORE_RESET`` with zero
+After the search ends, ``ACTIVE`` falls within 10 ring cycles. The ring
+domain copies the results into the result registers three ring cycles before
+``ACTIVE`` falls. A core reset clears the core's results at once but reaches
+the ring domain only later, so it can tear that copy. If the ring domain sees
+a core reset before ``ACTIVE`` falls, it therefore loads ``CORE_RESET`` and
+zero results at the ring edge at which ``ACTIVE`` falls, which is at most 4
+ring cycles after ``rst_n`` falls. The result registers are thus loaded at
+most twice for one search, and never after ``ACTIVE`` has fallen.
+
+For a search that sent its report, a core reset within 7 ring cycles after
+the last word transfers may leave ``OUTCOME`` at ``CORE_RESET`` with zero
 results, although the report on the peak link was complete. A core reset
-later than that leaves ``DONE`` and the results. An ABORT that reaches the core after the
-report started is ignored.
+later than that leaves ``DONE`` and the results.
 
 Arithmetic
 ----------
@@ -361,7 +386,8 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and
 released through two flip-flops of its own clock. In test mode
-(``test_mode`` high) the two flip-flops are bypassed.
+(``test_mode`` high) the two flip-flops are bypassed, and a port can take
+input at the first edge after its reset rises.
 
 Every reset must be held low for at least 500 ns, which is eight cycles of
 the slowest clock and covers the other domains' status flags, the withdrawal
@@ -379,15 +405,18 @@ Reset alone        Effect
                    The ring domain drops a pending core-bound command and sets ``CMD_DROPPED``,
                    sets ``CODE_WORDS`` to 0, and records ``CORE_RESET`` if a search was active.
                    The sample domain keeps its blocks; one may be delivered again after the reset.
-``ring_rst_n``     The ring domain clears its registers and the result registers, and
-                   ``ring_out`` is 0. A search that has passed its configuration copy runs on
-                   and reports on the peak link, and ``ACTIVE`` reads 1 again once the ring
-                   domain is out of reset. During the copy it ends with ``TORN``. A code write
-                   caught by the reset is not written and sets ``CODE_DROPPED``, unless the
-                   reset withdrew it before the core took it, which leaves ``CODE_DROPPED``
-                   unchanged. An ABORT caught by the reset either reaches the core, which ends
-                   the search with no report and leaves ``OUTCOME`` at ``NONE``, or is lost,
-                   and the search runs on. A caught command never starts a search.
+``ring_rst_n``     The ring domain clears its registers and the result registers, and ``ring_out``
+                   is 0. A search that has passed its configuration copy runs on and reports on
+                   the peak link, and ``ACTIVE`` reads 1 again in every read whose S0 comes at
+                   least one ring edge after the first edge that can take a symbol. A search
+                   caught during the copy ends with ``TORN`` at most 69 core cycles after
+                   ``ring_rst_n`` rises, so ``ACTIVE`` reads 1 until then and ``OUTCOME`` then
+                   reads ``TORN``. A code write caught by the reset is not written and sets
+                   ``CODE_DROPPED``, unless the reset withdrew it before the core took it, which
+                   leaves ``CODE_DROPPED`` unchanged. An ABORT caught by the reset either reaches
+                   the core, which ends the search with no report and leaves ``OUTCOME`` at
+                   ``NONE``, or is lost, and the search runs on. A caught command never starts a
+                   search.
 =================  ===============================================================================
 
 A raw reset sets the other domains' status flags asynchronously, and the

@@ -53,9 +53,9 @@ Units
        configuration bus
      - ``clk``
    * - ``acq_seq``
-     - Search state machine. Takes blocks, marks first, dump and final
-       blocks, detects an overrun, decides the outcome, and starts the merge
-       and the report
+     - Search state machine. Takes blocks during a search and discards the
+       others, marks first, dump and final blocks, detects an overrun,
+       decides the outcome, and starts the merge and the report
      - ``clk``
    * - ``acq_lane``
      - Carrier NCO and wipe-off, the code window and its prefetch, the
@@ -103,10 +103,16 @@ Samples enter on the west edge. The sample domain fills one of two block
 buffers at a time and numbers every block. It takes a free buffer at a
 block's first sample or drops the whole block, and it offers each full buffer
 to the core with a four-phase request and acknowledge. The buffer stays held
-until the core has copied it. The core takes a block only when every lane is
-ready, copies it, and streams it to the lanes as 44 samples on consecutive
-cycles together with its first, dump and final flags. Blocks that arrive
-while no search runs are copied and discarded.
+until the sequencer has taken the block. During a search the sequencer takes
+a block only when every lane is ready, and the core copies it and streams it
+to the lanes as 44 samples on consecutive cycles together with its first,
+dump and final flags. Any other block is discarded as soon as its offer has
+settled. The sequencer takes it without a copy, one take per offer, and the
+acknowledge frees its buffer. This holds from the take of a search's last
+block on, while an overrun or a torn copy ends a search, and whenever no
+search runs, so both buffers stay free while a report waits on ``pk_ready``.
+Only a block offered during a START's configuration copy is held, and it
+becomes the search's first block.
 
 The samples arrive at 4.092 Msps, nominally on every fourth cycle of the
 16.368 MHz sample clock. A block therefore takes 176 sample clock cycles, or
@@ -296,7 +302,9 @@ accumulator, before it tells the sequencer that the results are ready
 (*Release 1.2: noise sum without the peaks*). The report is copied into its own
 output buffer, which is freed only by the transfer of its last word, so a
 packet once started always completes and the next search cannot overwrite it.
-The results stay in the core until the ring domain has taken its snapshot.
+The results stay in the core, with its active level low, until the next
+START or a core reset clears them. The ring domain copies them before its
+``ACTIVE`` falls, and no START is accepted before that.
 
 The report must start within one block period of the last sample. The budget
 is as follows, for twelve lanes (``COLUMNS`` = 4):
@@ -361,6 +369,38 @@ the originator retries. The command spacing in the interface specification
 (*Badgerhole-ACQ interface*, Command spacing) covers the round trip, the
 point within the frame at which the node decides, and the synchronizer
 uncertainty at both ends.
+
+The end of a search reaches the node as the core's active level falling. The
+node counts ring edges from that fall:
+
+=========  ================================================================
+Ring edge  Step
+=========  ================================================================
+1          The synchronizer's first stage takes the low level
+2          The synchronizer's output falls
+3, 4       The node counts
+5          The node copies the results into the result registers
+6, 7       The node waits with ``ACTIVE`` still 1
+8          ``ACTIVE`` falls
+=========  ================================================================
+
+A core reset clears the core's results at once, but the node's flag for it
+rises only at the second ring edge after ``rst_n`` falls, and the node acts
+at the third. A copy taken just after a reset can therefore find some result
+bits cleared and others not. The node records ``CORE_RESET`` with zero
+results whenever it sees the flag while ``ACTIVE`` is 1, and ``ACTIVE``
+falls at that edge. Three edges between the copy and edge 8 cover the flag's
+latency, so a torn copy is always written over.
+
+After a report, the core's level falls one core cycle after the last word
+transfers, and edge 1 follows within one ring cycle. A core reset can still
+be recorded if it comes before edge 6, which is at most 6 ring cycles and one
+core cycle (248 ns) after the last word, and ``ACTIVE`` falls at most 8 ring
+cycles and one core cycle (328 ns) after it. The interface specification
+(*Badgerhole-ACQ interface*, Searches) gives 7 and 10 ring cycles. The spare
+time covers the crossing paths, which may take up to one core period each,
+and an overrun, after which the core holds its level for five more core
+cycles.
 
 Clocks and modes
 ----------------
@@ -473,7 +513,10 @@ stable while a synchronized level says that it may be read.
      - results (outcome, saturation, first block, blocks, peaks, noise)
      - qualified data
      - the synchronized active level, low. The core holds the results while
-       no search is active
+       its active level is low, until a core reset clears them. The node
+       commits its copy only if it sees no core reset in the three ring
+       cycles after it, which is longer than the flag's two-edge latency, and
+       otherwise records ``CORE_RESET`` with zeros
    * - sample reset
      - core, ring
      - ``smp_rst_n``
