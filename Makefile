@@ -14,6 +14,8 @@ include checks/checks.mk
 include tb/bench.mk
 include eco/eco.mk
 include tools/eco.mk
+include eco/release_1_3/eco.mk
+include tools/eco_1_3.mk
 
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -93,16 +95,17 @@ early: $(ACQ_BUILD)/3_place.def
 
 # Every landing: the sign-off's function checks, the layout run and the project's own short checks
 # run side by side, each in its own order and stopping at its first failure. The design that ships
-# is release 1.2, so the function checks read the patched copy (signoff/acq_eco.toml), and the
-# layout runs release 1.1's flow to its final layout and then the ECO through its routing. The
-# sign-off's checks on the ECO's layout fail on an unconstrained endpoint (constrained), a
-# constraint that matches nothing (sdc, exceptions), an illegal macro (macros, placement), an
-# unconnected supply (grid), an unrouted net or a router violation (routing) and negative slack
-# (slack), unless signoff/pending lists it, and frozen holds the ECO to release 1.1's layout.
+# is release 1.3, so the function checks read its patched copy (signoff/acq_eco_1_3.toml), and the
+# layout runs release 1.1's flow to its final layout, release 1.2's ECO to its final layout, and
+# then release 1.3's ECO through its routing. The sign-off's checks on that layout fail on an
+# unconstrained endpoint (constrained), a constraint that matches nothing (sdc, exceptions), an
+# illegal macro (macros, placement), an unconnected supply (grid), an unrouted net or a router
+# violation (routing) and negative slack (slack), unless signoff/pending lists it, and frozen holds
+# the ECO to release 1.2's layout.
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 CI_LAYOUT_CHECKS = sdc,constrained,exceptions,macros,grid,placement,slack,frozen
 CI_ROUTING_CHECKS = routing
-CI_ECO_CONFIG = signoff/acq_eco.toml
+CI_ECO_CONFIG = signoff/acq_eco_1_3.toml
 
 # The whole-lane proofs of survivors 11 and 21 (valid, restart) took 5 minutes alone and were still
 # open after 40 beside the rest of CI, so CI runs the other proofs and make signoff runs all
@@ -120,10 +123,10 @@ CI_TIMES = $(ACQ_BUILD)/reports/ci_times.txt
 ci_step = @start=$$(date +%s); echo "== $(2)"; $(1) || exit 1; \
   echo "$(3) $(2): $$(( $$(date +%s) - start )) s" >> $(CI_TIMES)
 
-# The patched copy comes first, since all three parts read it
+# The patched copies come first, since all three parts read them
 ci:
 	@mkdir -p $(dir $(CI_TIMES)); rm -f $(CI_TIMES)
-	@start=$$(date +%s); $(MAKE) --no-print-directory eco-tree \
+	@start=$$(date +%s); $(MAKE) --no-print-directory eco-tree eco-1-3-tree \
 	  && $(MAKE) -j3 --output-sync=target ci-function ci-layout ci-own; status=$$?; \
 	  echo "all: $$(( $$(date +%s) - start )) s" >> $(CI_TIMES); cat $(CI_TIMES); exit $$status
 
@@ -134,12 +137,14 @@ ci-function:
 ci-own:
 	$(call ci_step,$(MAKE) -j1 audit-test,audit-test,own)
 	$(call ci_step,python3 model/test_model.py,model,own)
-	$(call ci_step,$(MAKE) -j1 eco-xcheck,eco-xcheck,own)
-	$(call ci_step,$(MAKE) -j1 eco-xcheck-test,eco-xcheck-test,own)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-xcheck,eco-1-3-xcheck,own)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-xcheck-test,eco-1-3-xcheck-test,own)
 	$(call ci_step,$(MAKE) -j2 --output-sync=target mutant-proofs mutant-proofs-test PROOF_TASKS="$(CI_PROOF_TASKS)",mutant-proofs and their test,own)
-	$(call ci_step,$(MAKE) -j1 eco-gate-checks,eco-gate-checks,own)
-	$(call ci_step,$(MAKE) -j1 eco-bench-ends,eco-bench-ends,own)
-	$(call ci_step,$(MAKE) -j1 bench-abort-reset,bench-abort-reset,own)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-gate-checks,eco-1-3-gate-checks,own)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-bench-ends,eco-1-3-bench-ends,own)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-bench-held eco-1-3-bench-held-test,eco-1-3-bench-held and its test,own)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-bench-copy eco-1-3-bench-copy-test,eco-1-3-bench-copy and its test,own)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-bench-abort-reset,eco-1-3-bench-abort-reset,own)
 	$(call ci_step,$(MAKE) -j1 gate-checks-test,gate-checks-test,own)
 
 # The layout part overlaps what need not wait. The placed-layout checks run beside the tree and the
@@ -156,7 +161,8 @@ ci-layout:
 	$(call ci_step,$(MAKE) -j1 synth,synth,layout)
 	$(call ci_step,$(MAKE) -j1 place,place,layout)
 	$(call ci_step,$(MAKE) -j2 --output-sync=target ci-layout-route ci-layout-placed,route beside the placed checks,layout)
-	$(call ci_step,$(MAKE) -j1 eco-final,eco through its routing,layout)
+	$(call ci_step,$(MAKE) -j1 eco-final,release 1.2 eco to its final layout,layout)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-final,release 1.3 eco through its routing,layout)
 	$(call ci_step,$(MAKE) -j3 --output-sync=target ci-layout-routing ci-layout-signoff ci-layout-netlist,final checks,layout)
 
 ci-layout-route:
@@ -169,43 +175,40 @@ ci-layout-placed:
 ci-layout-signoff:
 	$(call ci_step,$(SIGNOFF) run $(CI_ECO_CONFIG) --only $(CI_LAYOUT_CHECKS) -j $(CI_LAYOUT_CORES) \
 	  --out build/signoff/ci_layout,signoff $(CI_LAYOUT_CHECKS),layout)
-	$(call ci_step,$(MAKE) -j1 eco-own-checks ECO_SIGNOFF_OUT=build/signoff/ci_layout,eco-own-checks,layout)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-own-checks ECO_1_3_SIGNOFF_OUT=build/signoff/ci_layout,eco-1-3-own-checks,layout)
 
 ci-layout-routing:
 	$(call ci_step,$(SIGNOFF) run $(CI_ECO_CONFIG) --only $(CI_ROUTING_CHECKS) -j $(CI_ROUTING_JOBS) \
 	  --out build/signoff/ci_routing,signoff $(CI_ROUTING_CHECKS),layout)
 
 ci-layout-netlist:
-	$(call ci_step,$(MAKE) -j1 eco-equiv,eco-equiv,layout)
-	$(call ci_step,$(MAKE) -j1 eco-scan-flush,eco-scan-flush,layout)
-	$(call ci_step,$(MAKE) -j1 eco-handoff,eco-handoff,layout)
-	$(call ci_step,$(MAKE) -j1 eco-check-views,eco-check-views,layout)
-	$(call ci_step,$(ECO_MAKE) picture,picture,layout)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-equiv,eco-1-3-equiv,layout)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-scan-flush,eco-1-3-scan-flush,layout)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-handoff,eco-1-3-handoff,layout)
+	$(call ci_step,$(MAKE) -j1 eco-1-3-check-views,eco-1-3-check-views,layout)
+	$(call ci_step,$(ECO_1_3_MAKE) picture,picture,layout)
 
-# From a clean checkout to GDS and the hand-off views of both layouts, release 1.1's and the ECO's,
-# then the whole sign-off of each, one after the other, and every check of the project's own on
-# each, seen failing on its bad input too. The long runs of the saturation bench go beside the
-# sign-off. Every step runs, and the target fails if any did.
-OWN_CHECKS = xcheck xcheck-test audit-test check-floorplan scan-flush scan-flush-test \
-  equiv-final equiv-final-test own-checks own-checks-test check-views mutant-proofs mutant-proofs-test \
-  gate-checks gate-checks-test reset-report bench-abort-reset bench-abort-reset-test
-ECO_OWN_CHECKS = eco-xcheck eco-xcheck-test eco-gate-checks eco-scan-flush eco-scan-flush-test eco-equiv \
-  eco-equiv-test eco-own-checks eco-check-views
+# From a clean checkout to GDS and the hand-off views of release 1.3, through release 1.1's flow and
+# release 1.2's ECO, then the whole sign-off of release 1.3 and every check of the project's own that
+# applies to it, each seen failing on its bad input too. The long runs of the saturation bench go
+# beside the sign-off. Every step runs, and the target fails if any did. The sign-offs and layout
+# checks of releases 1.1 and 1.2 (signoff/acq.toml, signoff/acq_eco.toml, the own checks of their
+# layouts and make eco-checks) stay in the tree, and run at the commits that the README names.
+OWN_CHECKS = audit-test check-floorplan own-checks-test mutant-proofs mutant-proofs-test gate-checks-test reset-report
 LONG_CHECKS = bench-saturation bench-saturation-test
 LONG_LOGS = $(ACQ_BUILD)/reports/long_checks
 
 # A release adds the release bars: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 
-signoff: gds handoff eco-handoff
+signoff: eco-1-3-handoff
 	status=0; \
 	rm -rf $(LONG_LOGS); mkdir -p $(LONG_LOGS); \
 	( for target in $(LONG_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target > $(LONG_LOGS)/$$target.log 2>&1 || touch $(LONG_LOGS)/$$target.failed; \
 	  done ) & long=$$!; \
-	$(SIGNOFF) run signoff/acq.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/acq_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(OWN_CHECKS) $(ECO_OWN_CHECKS); do \
+	$(SIGNOFF) run signoff/acq_eco_1_3.toml $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(OWN_CHECKS) $(ECO_1_3_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAILED: make $$target"; status=1; }; \
 	done; \
 	wait $$long; \

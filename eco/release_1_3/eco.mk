@@ -65,7 +65,7 @@ $(ECO_1_3_NETLIST) $(ECO_1_3_CHAINS) &: $(ECO_1_3_SYNTH_DIR)/acq.v $(ECO_DIR)/6_
 ECO_1_3_MAKE = $(MAKE) --no-print-directory ACQ_BUILD=$(ECO_1_3_DIR) ACQ_NETLIST=$(ECO_1_3_NETLIST) \
   ACQ_RTL_LIST=$(ECO_1_3_TREE)/rtl/files.f -o $(ECO_1_3_DIR)/5_3_eco.odb
 
-.PHONY: eco-1-3 eco-1-3-final eco-1-3-handoff eco-1-3-views eco-1-3-picture
+.PHONY: eco-1-3 eco-1-3-final eco-1-3-handoff eco-1-3-views eco-1-3-picture eco-1-3-clock-arrivals
 
 eco-1-3: $(ECO_1_3_DIR)/5_3_eco.odb
 
@@ -78,6 +78,10 @@ eco-1-3-handoff: eco-1-3-final
 # views/ holds release 1.3's abstract and timing views
 eco-1-3-views: eco-1-3-handoff
 	$(ECO_1_3_MAKE) views
+
+# Clock arrivals of the integration notes, on release 1.3's hand-off parasitics
+eco-1-3-clock-arrivals: eco-1-3-handoff
+	$(ECO_1_3_MAKE) clock-arrivals
 
 eco-1-3-picture: $(ECO_1_3_DIR)/6_final.def flow/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_1_3_DIR)/6_final.def CELLS=$(ECO_1_3_DIR)/eco_cells_final.txt \
