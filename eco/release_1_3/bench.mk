@@ -28,16 +28,37 @@ eco-1-3-bench-ends: $(ECO_1_3_TREE)/applied
 	  grep -q "^BENCH PASS" $(ECO_1_3_ENDS_DIR)/$$sweep.log || { echo "FAILED: $$sweep sweep"; status=1; }; \
 	done; exit $$status
 
-# The ABORT swept across a ring reset, on this copy, and on its two damaged ring nodes
-ECO_1_3_ABORT = ABORT_RTL="$$(sed -e 's/\#.*//' $(ECO_1_3_TREE)/rtl/files.f)" ABORT_DIR=$(ECO_1_3_DIR)/abort_reset
+# The ABORT swept across a ring reset, on this copy, and on its two damaged ring nodes (the
+# damages of bench-abort-reset-test)
+ECO_1_3_ABORT_DIR = $(ECO_1_3_DIR)/abort_reset
+ECO_1_3_RTL_NAMES = $(notdir $(shell sed -e 's/\#.*//' rtl/files.f))
+
+# Copy of the patched RTL in $(1) with the ring node changed by the sed script $(2)
+define eco_1_3_abort_damaged
+	rm -rf $(1)
+	mkdir -p $(1)/rtl
+	cp $(addprefix $(ECO_1_3_TREE)/rtl/,$(ECO_1_3_RTL_NAMES)) $(1)/rtl/
+	sed -i $(2) $(1)/rtl/acq_ring_node.sv
+	! cmp -s $(ECO_1_3_TREE)/rtl/acq_ring_node.sv $(1)/rtl/acq_ring_node.sv
+endef
 
 .PHONY: eco-1-3-bench-abort-reset eco-1-3-bench-abort-reset-test
 
 eco-1-3-bench-abort-reset: $(ECO_1_3_TREE)/applied
-	$(MAKE) --no-print-directory bench-abort-reset $(ECO_1_3_ABORT)
+	$(call abort_run,$(ECO_1_3_ABORT_DIR)/current,$(addprefix $(ECO_1_3_TREE)/rtl/,$(ECO_1_3_RTL_NAMES)))
+	grep -q "^BENCH PASS" $(ECO_1_3_ABORT_DIR)/current/run.log
+	! grep -q "ERROR" $(ECO_1_3_ABORT_DIR)/current/run.log
 
 eco-1-3-bench-abort-reset-test: $(ECO_1_3_TREE)/applied
-	$(MAKE) --no-print-directory bench-abort-reset-test $(ECO_1_3_ABORT)
+	$(call eco_1_3_abort_damaged,$(ECO_1_3_ABORT_DIR)/outcome,$(ABORT_OUTCOME_SED))
+	$(call eco_1_3_abort_damaged,$(ECO_1_3_ABORT_DIR)/lost,$(ABORT_LOST_SED))
+	$(call abort_run,$(ECO_1_3_ABORT_DIR)/outcome,$(addprefix $(ECO_1_3_ABORT_DIR)/outcome/rtl/,$(ECO_1_3_RTL_NAMES)))
+	$(call abort_run,$(ECO_1_3_ABORT_DIR)/lost,$(addprefix $(ECO_1_3_ABORT_DIR)/lost/rtl/,$(ECO_1_3_RTL_NAMES)))
+	grep -q "^BENCH FAIL" $(ECO_1_3_ABORT_DIR)/outcome/run.log
+	grep -q "^ERROR.*register 40\|^ERROR.*result registers differ" $(ECO_1_3_ABORT_DIR)/outcome/run.log
+	grep -q "^BENCH FAIL" $(ECO_1_3_ABORT_DIR)/lost/run.log
+	grep -q "^ERROR.*search ran on\|^ERROR.*no report\|^ERROR.*did not reach" $(ECO_1_3_ABORT_DIR)/lost/run.log
+	@echo "the ABORT sweep fails on both damaged ring nodes of the patched copy, as it must"
 
 # Searches started behind a report held on pk_ready across block ends (tb/acq_held_blocks_tb.sv), at
 # 12 lanes and at 6, whose cases the model writes. Every step must report the first block to
