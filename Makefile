@@ -189,7 +189,8 @@ ci-layout-netlist:
 	$(call ci_step,$(ECO_1_3_MAKE) picture,picture,layout)
 
 # From a clean checkout to GDS and the hand-off views of release 1.3, through release 1.1's flow and
-# release 1.2's ECO, then the whole sign-off of release 1.3 and every check of the project's own that
+# release 1.2's ECO, with release 1.1's hand-off views, which the failing inputs of own-checks-test
+# are made from, then the whole sign-off of release 1.3 and every check of the project's own that
 # applies to it, each seen failing on its bad input too. The long runs of the saturation bench go
 # beside the sign-off. Every step runs, and the target fails if any did. The sign-offs and layout
 # checks of releases 1.1 and 1.2 (signoff/acq.toml, signoff/acq_eco.toml, the own checks of their
@@ -201,7 +202,7 @@ LONG_LOGS = $(ACQ_BUILD)/reports/long_checks
 # A release adds the release bars: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 
-signoff: eco-1-3-handoff
+signoff: handoff eco-1-3-handoff
 	status=0; \
 	rm -rf $(LONG_LOGS); mkdir -p $(LONG_LOGS); \
 	( for target in $(LONG_CHECKS); do \
