@@ -82,7 +82,7 @@ eco-picture: $(ECO_DIR)/6_final.def flow/eco_picture.tcl
 	  > $(ECO_DIR)/logs/eco_picture.log 2>&1
 	grep "^ECO cells" $(ECO_DIR)/logs/eco_picture.log
 
-# views/ holds the ECO's abstract and timing views, since release 1.2 is what the neighbours read
+# Release 1.2's abstract and timing views into views/, which has held release 1.3's since that release
 eco-views: eco-handoff
 	$(ECO_MAKE) views
 
