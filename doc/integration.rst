@@ -56,8 +56,8 @@ without the peaks*), so the timing views in ``views/`` were written again
 from it. Their port delays differ from release 1.1's by at most 0.034 ns
 and their output transitions by at most 0.11 ns (``ring_out``, whose wires
 at the east end the router moved aside), and the minimum period of ``clk``
-rises from 6.76 to 6.96 ns with the ECO's worst path. The clock arrivals
-below are release 1.2's, within 1 ps of release 1.1's.
+rises from 6.76 to 6.96 ns with the ECO's worst path. Release 1.2's clock
+arrivals were within 1 ps of release 1.1's.
 
 Outline
 -------
