@@ -162,3 +162,25 @@ Not run: the kit's extra DRC rules on release 1.3's layout, which take about
 five hours and do not fit beside a whole sign-off in this machine's memory
 (README, open items).
 
+
+CI
+--
+
+``.ci/run`` ran on a clean clone of commit ``ec65438`` with an empty HOME
+and nothing else on the machine, and passed in 1,414 s (``make ci``'s step
+times)::
+
+    layout final gds: 348 s
+    layout release 1.2 eco to its final layout: 158 s
+    layout release 1.3 eco through its routing: 90 s
+    function signoff lock,design,bench,mutants,coverage: 672 s
+    own mutant-proofs and their test: 673 s
+    own eco-1-3-bench-held and its test: 193 s
+    layout signoff routing: 572 s
+    layout signoff sdc,constrained,exceptions,macros,grid,placement,slack,frozen: 583 s
+    layout final checks: 717 s
+    all: 1410 s
+
+Release 1.2's CI had taken 2,435 s on the machine of that release, with the
+routing check alone at 18.5 minutes. The machine is not the same, so the
+two times say little about each other.
