@@ -20,8 +20,8 @@ completes after its START however long the receiver held ``pk_ready`` low
 for the report before it, and a START repeated while it is refused no
 longer loses the search to an ``OVERRUN``. On the ring, ``ACTIVE`` falls
 three ring cycles later after a search than in release 1.2, and a core
-reset that comes up to three ring cycles later still ends the search with
-``CORE_RESET`` and zero results (*Badgerhole-ACQ interface*, Searches).
+reset that comes up to one ring cycle after the results are copied still
+ends the search with ``CORE_RESET`` and zero results (*Badgerhole-ACQ interface*, Searches).
 
 Block discards
 --------------
