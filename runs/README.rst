@@ -41,10 +41,11 @@ clocks before the clock tree. Area counts standard cells only.
 30  1.2 ECO stages              12     routed, ECO   +0.729    0         +0.074    n/r       0      2.455 mm2
 31  1.2 ECO, whole sign-off     12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
 32  release 1.2 record          12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
-33  release bars, 1.2          12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
+33  release bars, 1.2           12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
 34  1.3 ECO stages              12     routed, ECO   +0.729    0         +0.074    n/r       0      2.455 mm2
 35  1.3 sign-off, spoiled       12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
 36  release 1.3 record          12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
+37  release bars, 1.3           12     sign-off      +0.796    0         +0.073    n/r       0      2.455 mm2
 ==  ==========================  =====  ============  ========  ========  ========  ========  =====  ============
 
 From run 8 on, clocks are propagated through the built tree, hold is the
@@ -119,9 +120,10 @@ Records:
 - ``eco_release_1_2.rst``: runs 29 to 31, release 1.2's noise sum as an
   ECO on release 1.1's layout, the estimate against what the stages did,
   the routing attempts and the whole sign-off of the ECO.
-- ``eco_release_1_3.rst``: runs 34 to 36, release 1.3's block discards and
+- ``eco_release_1_3.rst``: runs 34 to 37, release 1.3's block discards and
   result commit as an ECO on release 1.2's layout, the routing hook's
-  repair pass, a sign-off spoiled by changes under it, and the record.
+  repair pass, a sign-off spoiled by changes under it, the record, the
+  release bars and the CI time.
 - ``signoff.csv``: the main figures of each configuration, written by the
   sign-off command (``--record``), which later runs are held to. Release
   1.3's (``acq-eco-1-3``) are run 36's.

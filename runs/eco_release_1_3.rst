@@ -1,7 +1,7 @@
 Release 1.3: the ECO on release 1.2's layout
 ============================================
 
-Runs 34 to 36 made release 1.3 (*Release 1.3: block discards and the
+Runs 34 to 37 made release 1.3 (*Release 1.3: block discards and the
 result commit*) as an ECO on release 1.2's final layout. Release 1.1's RTL,
 constraints and layout scripts and release 1.2's patches are untouched, and
 ``make`` rebuilds release 1.2's final DEF, netlist and database byte for
@@ -162,6 +162,24 @@ Not run: the kit's extra DRC rules on release 1.3's layout, which take about
 five hours and do not fit beside a whole sign-off in this machine's memory
 (README, open items).
 
+
+Run 37: the release bars
+------------------------
+
+``signoff run signoff/acq_eco_1_3.toml --release -j 14`` on run 36's clone
+and build took 1,767 s::
+
+    PASS  mutants      2 of 2 items passed, 1372 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS acq-eco-1-3: 31 passed; not applicable: lock, levels, faults
+
+At a release the mutation check counts the locked bench alone, 86.7% of 30
+and 85% of 20 (limits 85% and 70%). Its survivors were 2, 4, 11 and 21 of
+the first draw and 96, 101 and 104 of the control draw, against 4, 11, 21
+and 101 proved equivalent by ``make mutant-proofs``; 2, 96 and 104 are the
+sorter's, which the sorter cases catch as an extra bench outside the
+release count.
 
 CI
 --
